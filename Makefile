@@ -78,19 +78,52 @@ ci:
 	$(MAKE) --no-print-directory -j 2 function flow-ci
 
 # Own checks beside sign-off
-.PHONY: xcheck check-clock-tree check-vt-mix
+# CHECK_STAGE picks the database: 3_place, 4_cts, 5_1_grt or 6_final. The
+# clock tree check reads sign-off's SS parasitics on the final database.
+.PHONY: xcheck check-clock-tree check-vt-mix check-scan own-checks
+CHECK_STAGE    ?= 6_final
+SIGNOFF_OUT    ?= build/signoff/full
+CLOCK_WIRES_3_place = placement
+CLOCK_WIRES_4_cts   = placement
+CLOCK_WIRES_5_1_grt = global_routing
+CLOCK_WIRES_6_final = spef:$(SIGNOFF_OUT)/parasitics/slow.spef
 
 xcheck:
 	tests/xcheck/run.sh
 
 check-clock-tree:
-	CLOCK_TREE_ODB=$(RESULTS)/4_cts.odb openroad -exit -no_splash -threads 3 tests/checks/clock_tree.tcl
+	CLOCK_TREE_ODB=$(RESULTS)/$(CHECK_STAGE).odb CLOCK_TREE_PARASITICS=$(CLOCK_WIRES_$(CHECK_STAGE)) \
+	CLOCK_TREE_LISTING=build/checks/clock_tree/$(CHECK_STAGE).txt \
+	openroad -exit -no_splash -threads 3 tests/checks/clock_tree.tcl
 
 check-vt-mix:
-	VT_MIX_INPUT=$(RESULTS)/3_place.odb openroad -exit -no_splash -threads 3 tests/checks/vt_mix.tcl
+	VT_MIX_INPUT=$(RESULTS)/$(CHECK_STAGE).odb openroad -exit -no_splash -threads 3 tests/checks/vt_mix.tcl
 
-# Check the scan chains of the placed database, then shift through every chain
-.PHONY: check-scan
+# Check the scan chains, then shift through every chain
 check-scan:
-	CHECK_ODB=$(RESULTS)/3_place.odb openroad -exit -no_splash -threads 4 tests/scan/check_chains.tcl
-	tests/scan/run_shift.sh $(RESULTS)/3_place.odb $(FLOW_BUILD)/reports/asap7/munia_me/$(FLOW_VARIANT)/scan_chains.txt build/dft/shift
+	CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb openroad -exit -no_splash -threads 4 tests/scan/check_chains.tcl
+	tests/scan/run_shift.sh $(RESULTS)/$(CHECK_STAGE).odb $(FLOW_BUILD)/reports/asap7/munia_me/$(FLOW_VARIANT)/scan_chains.txt build/dft/shift
+
+# Run every own check, and fail at the end if any failed
+own-checks:
+	@failed=""; \
+	for check in xcheck check-clock-tree check-vt-mix check-scan check-floorplan; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
+
+# Rebuild the design from a clean build folder to GDS, then run the whole
+# sign-off and the own checks. It takes hours, so it stays out of CI.
+.PHONY: gds signoff
+gds:
+	$(ORFS) finish
+	$(ORFS) gds
+
+signoff:
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory gds
+	@status=0; \
+	signoff run signoff/munia_me.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final || status=1; \
+	exit $$status

@@ -367,3 +367,265 @@ timed. Full scan uses SDFH flip-flops in 16 chains whose lengths lie within
 5% of each other, with a lockup latch (DLLx1) wherever a chain changes domain
 and no chain ending on a synchronizer's first stage. The clock gates are ICG
 cells with SE tied to ``scan_en``.
+
+Floorplan
+---------
+
+The block is a rectangle sized by the floorplan stage at 46% utilization. The
+seven SRAMs take 6,086 um2: three window banks of 16.72 x 84.0 um, two edge
+stores of 16.72 x 42.0 um and two block buffers of 8.36 x 28.0 um. The
+scan-inserted netlist at 8 columns adds 8,825 um2 of cells, so the floorplan
+starts from 14,911 um2 and needs a core of 32,415 um2.
+
+``CORE_ASPECT_RATIO`` is height over width, and 0.8 gives the widest shape that
+the limit of 1.0 to 1.25 allows. The clock root is at the south centre, where
+the longest clock run is half the width plus the height. That run gets shorter
+as the core widens, up to a ratio of 2, and comes to about 262 um at 1.25
+against 270 um for a square core. The core is 201.3 x 161.0 um before it is
+rounded to whole sites and rows (595 rows of 0.27 um), and 201.20 x 160.65 um
+after, which is 46.1% utilization. A 2 um margin on each side (``CORE_MARGIN``)
+makes the die 205.29 x 165.03 um, an aspect ratio of 1.244. Once the floorplan
+stage has removed the buffers that synthesis left, utilization is 45.0% (run
+r02c).
+
+Each macro has all its pins on its west edge, on M4. M4 runs horizontally,
+which is why the macros are mirrored and never rotated. The banks and edge
+stores are placed MX, which brings their clock, enable and address pins to the
+south end, nearest the clock root, and their read data to the north end. The
+block buffers are placed MY, which turns their pins east toward the array and
+leaves their clock pins at the north end.
+
+The banks and edge stores form one row along the north edge, under the ``axi_``
+pins. The aligner reads all three banks in each cycle of a pass, so the banks
+stand side by side. The edge stores, which only the loader uses, are stacked in
+the column at the west end of the row. Each column has a 12 um channel on its
+west (pin) side for the read registers, the write drivers and the hold buffers
+of its inputs. The row is therefore 4 x (12 + 16.72) = 114.88 um wide, and it
+is centred on the core. Its top lies 0.5 um under the top of the core, because
+``place_macro`` can move a macro by one track when it puts the pins on tracks.
+Under the row a band 76.15 um high is left for the aligner, the array and the
+control logic. The block buffers sit on the west side near the ``cmd_`` and
+``blk_`` pins. They are stacked in one 56 um column 12 um in from the west edge
+of the core, which leaves room for the command queue and the block receiver,
+and the column is centred on the band under the north row. The placed positions
+are below. Each macro is ``u_macro`` inside the wrapper instance named in the
+table, and its clock pin distance is the Manhattan distance from the ``clk``
+pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 16 16 8 10
+
+   * - Wrapper instance
+     - Macro
+     - Size (um)
+     - Lower left (um)
+     - Orientation
+     - Clock pin (um)
+   * - ``u_ref_loader/g_store[0].u_store``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 57.21, 120.31
+     - MX
+     - 166
+   * - ``u_ref_loader/g_store[1].u_store``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 57.21, 78.31
+     - MX
+     - 124
+   * - ``u_bank0``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 85.93, 78.31
+     - MX
+     - 95
+   * - ``u_bank1``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 114.65, 78.31
+     - MX
+     - 91
+   * - ``u_bank2``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 143.37, 78.31
+     - MX
+     - 120
+   * - ``u_block_buffer0``
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 14.05, 12.24
+     - MY
+     - 118
+   * - ``u_block_buffer1``
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 14.05, 40.27
+     - MY
+     - 146
+
+No cell row is placed within 2 um of a macro (``MACRO_ROWS_HALO_X`` and
+``MACRO_ROWS_HALO_Y``). Beyond that halo, each macro has a soft placement
+blockage along its pin edge that keeps the global placer out and leaves room
+for hold buffers, because each SRAM input needs about 50 ps of hold. The strip
+holds five ``BUFx2_ASAP7_75t_L`` for each input pin and half as many again for
+the cells that legalization pushes in, which makes its width 7.5 x inputs x
+buffer area / macro height. It is never narrower than five buffers (1.35 um),
+because the placer's bins let cells into a narrower strip. The banks (138
+inputs) and the edge stores (74) get 1.35 um, and the block buffers (142 inputs
+along 28 um) get 2.77 um. Repair and legalization may still place cells in the
+strips. After placement the floorplan check requires free room in each strip
+for five buffers an input pin, which is 50.3 um2 for a bank, 27.0 um2 for an
+edge store and 51.8 um2 for a block buffer.
+
+Each port group is on the side of the block that it connects to. The ``axi_``
+pins (188) are on the north edge, ``cmd_`` and ``blk_`` (196) on the west and
+``res_`` (162) on the east. The clocks, resets, scan ports and ``reg_`` (112)
+are on the south edge. The pin script puts ``clk`` on the M5 track nearest the
+middle of the south edge (x = 102.636 um), under the root of the tree, and
+holds every other port to its side by prefix. The pin placer chooses the rest,
+on M5 on the north and south edges and on M4 on the west and east edges.
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7. M1 carries only the
+shapes inside the cells and the rails. M8 and M9 carry power alone. The centre
+of the array is wire-bound, because the reference and block rows reach all 256
+difference units in each cycle. After placement, r02c estimated 12.94% routing
+usage with no overflow, and the global route of r03 used 15.34% with no
+overflow. The floorplan check (``make check-floorplan``) holds the placed
+design to this section: utilization within 1.5 points of 46%, the aspect ratio,
+the count, orientation and keep-outs of the macros, the pin sides and the
+routing layers.
+
+Power grid
+----------
+
+The grid runs from the M9 straps, which are the block's supply pins, down to
+the M1 and M2 rails of the cell rows. Its layers up to M6 have the widths and
+pitches of the kit's grid, and the flow adds M7, M8 and M9. Each layer holds
+pairs of VDD and VSS straps, with the gap between the straps of a pair and the
+pitch of one rail given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 16 20 20
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Gap in a pair (um)
+     - Pitch of a rail (um)
+   * - M1, M2
+     - along the rows
+     - 0.018
+     -
+     - 0.54
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 4.856
+     - 21.6
+   * - M8
+     - horizontal
+     - 1.6
+     - 3.8
+     - 10.8
+   * - M9
+     - vertical
+     - 1.6
+     - 3.8
+     - 10.8
+
+Vias join each layer to the next layer that has straps, with stacked vias from
+M2 to M5. The default via arrays from M6 to M7 and from M8 to M9 break the cut
+spacing rules, so those connections use a cut pitch of 0.078 um and 0.114 um.
+The die is 205.29 um wide and holds 18 VDD and 19 VSS straps on M9. On the
+signal layers the grid takes 4.4% of M5, 10.7% of M6 and 5.0% of M7.
+
+The SRAMs have their supply pins on M4. The M5 and M6 straps run over them, and
+a macro grid for each SRAM master, found by query, joins the M4 pins to the M5
+straps, with a 2 um halo. After the grid is built, the flow stops on any supply
+shape of VDD or VSS that does not reach the block's pins.
+
+The grid is fed from the bumps of the SoC, not at each M9 strap. The bumps lie
+on a 25 um grid, VDD and VSS alternating along each row, so the bumps of one
+rail are 50 um apart. On this die that gives three rows (y = 25, 75 and 125 um)
+of four VDD and four VSS bumps. Each 16 um pad feeds the M9 straps of its rail
+under it at three points, on its centre line and 6 um either side. The M9
+straps of one rail are 10.8 um apart, less than the pad width, and each pad
+therefore lies over at least one of them. This gives 63 VDD and 45 VSS feed
+points. If the die or the M9 straps move, run ``make bumps`` again and copy
+what it prints into the ``[power]`` table of ``signoff/munia_me.toml``.
+
+Static IR drop must stay within 3% of the supply on each rail, which is 21 mV
+at the 0.7 V of the typical corner that the sign-off IR check uses. The drop is
+computed at the power of the testbench workload on the final netlist, and each
+SRAM adds a fixed power: 2.0 mW for each window bank, 1.0 mW for each edge
+store and 0.6 mW for each block buffer, 9.2 mW in all. The SRAM models are
+typical only, so the IR figure will be an estimate. No IR figure has been
+measured yet. It comes from the sign-off run on the routed database.
+
+Clock tree
+----------
+
+The core clock enters at the ``clk`` pin in the middle of the south edge. The
+farthest registers can sit in the north corners of the core, about 263 um of
+wire from the pin, and the farthest SRAM clock pin, on the upper edge store, is
+166 um away. Insertion delay must be at most 350 ps at SS to each flip-flop and
+SRAM clock pin on ``clk``, and skew at most 80 ps. These two figures are the
+ones that `Stage budget`_ assumes. Its OCV share is taken over a tree of that
+insertion delay, and the skew between a launching and a capturing flip-flop
+comes out of the logic time that it leaves.
+
+The clock tree check (``make check-clock-tree``) measures both with the SS
+libraries and propagated clocks, without the OCV derate. Insertion delay is the
+latest late arrival at any register or SRAM clock pin of ``clk``, and skew is
+that arrival less the earliest early arrival. Each of these pins must be
+reached from ``clk`` through at least one buffer.
+
+The tree is built from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``),
+because an RVT tree from the south edge misses the insertion limit at the far
+SRAMs. Buffers stand at most 40 um apart. While the tree is built, clock wires
+are estimated with the resistance of M5, which is close to that of the M4 to M7
+tracks that clock nets use. The platform's clock estimate is near that of M2
+and makes the tree deeper than it needs to be.
+
+Before the tree is built, the nine SRAM clock pins are cut from ``clk``: one on
+each bank and edge store, and ``rclk`` and ``wclk`` on each block buffer. The
+tree builder would otherwise give the macros a tree of their own, with an
+arrival far from that of the registers. The RTL has one clock gate for each
+register group, 98 in all, and some of these groups span the array (the
+aligner's broadcast registers, for example). One such branch alone would set
+the insertion delay. The flow therefore splits the registers of each gate in
+halves across their longer side, until each group holds at most 24 registers
+within 24 um (width plus height) or fewer than 8 registers. The gate is cloned
+for each further group and placed at the centre of its group, and all gates
+become LVT ``ICGx4`` cells. Trees are built on ``clk`` and ``cfg_clk`` alone,
+so each gate drives its group directly. The gates are clustered 12 at most within 40 um, so
+that no leaf buffer drives gates across the array.
+
+After the tree is built, each SRAM clock pin is hung on a separate ``BUFx16f``,
+fed from the net that feeds the nearest register leaf buffer and placed 2 um
+outside the pin edge. The 25 fF clock pin would slow a shared leaf buffer, and
+a leaf-sized buffer reaches it about 15 ps after the registers. An SRAM then
+sees about the same arrival as the registers around it, and any offset between
+them counts against the skew limit, not the insertion limit. Last, a clock gate
+whose registers arrive on average more than 60 ps before the latest register
+gets a ``BUFx2`` ahead of its clock input, in up to three rounds. These
+arrivals are judged on the platform's clock wire estimate, which the routed
+tree follows more closely than the M5 estimate. The port budgets count from the
+mean register arrival, so the flow reads the constraints again before it
+repairs timing on the built tree.
+
+You can find the measured insertion delay and skew in the run records, r03 for
+the first tree and its trials and r04 for the tree described here.

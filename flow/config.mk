@@ -69,7 +69,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock buffers are LVT, because an RVT tree from the south root misses the
 # insertion limit at the far SRAMs. Timing repair waits for POST_CTS_TCL,
 # which reads the constraints again once the tree is built.
+# Trees are built on the two clock ports alone, because every clock gate
+# drives its own local register group directly. Gates are clustered 12 at
+# most within 40 um, so that no leaf buffer drives gates across the array.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -clk_nets {clk cfg_clk} \
+                                -distance_between_buffers 40 \
+                                -macro_clustering_size 12 -macro_clustering_max_diameter 40 \
+                                -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -35,9 +35,11 @@ while {[llength $frontier]} {
 }
 puts "Clock tree: [llength $clock_nets] buffered register nets on clk"
 
-# Hang each SRAM clock pin on a buffer of its own, fed from the net that feeds
-# the nearest leaf buffer, so that the macro sees the registers' arrival. Its
-# 25 fF pin would slow a shared leaf buffer.
+# Hang each SRAM clock pin on a BUFx16f of its own, fed from the net that
+# feeds the nearest leaf buffer, so that the macro sees the registers'
+# arrival. Its 25 fF pin would slow a shared leaf buffer, and a leaf-sized
+# buffer reaches it 15 ps after the registers.
+set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set buffer_count 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
@@ -65,7 +67,7 @@ foreach entry $::sram_clock_pins {
   }
 
   set name "sram_clock_buffer_[regsub -all {[^A-Za-z0-9]} $inst_name _]_$pin_name"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
   set output_net [odb::dbNet_create $block "${name}_net"]
   $output_net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
@@ -77,8 +79,65 @@ foreach entry $::sram_clock_pins {
   $buffer setLocation [expr {$pin_x + $offset}] $pin_y
   $buffer setPlacementStatus PLACED
   incr buffer_count
-  puts [format "Clock tree: %s/%s on %s, fed beside %s (%.1f um away)" $inst_name $pin_name \
-    [[$nearest getMaster] getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+  puts [format "Clock tree: %s/%s fed beside %s (%.1f um away)" $inst_name $pin_name \
+    [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+}
+global_connect
+
+# Delay the clock gates whose registers arrive early
+# Arrivals are judged on the platform's clock wire estimate, which the routed
+# tree follows more closely than M5's. A gate whose registers arrive more
+# than 60 ps before the latest register gets a BUFx2 ahead of it, at most
+# three times.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_count 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set latest 0.0
+  foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  set early_gates {}
+  foreach gate [get_cells -hierarchical -filter "ref_name == ICGx4_ASAP7_75t_L"] {
+    set total 0.0
+    set count 0
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+    if {$count > 0 && $total / $count < $latest - 60.0} {
+      lappend early_gates $gate
+    }
+  }
+  puts [format "Clock tree: round %d, latest register at %.1f ps, %d early clock gates" $round $latest [llength $early_gates]]
+  if {[llength $early_gates] == 0} {
+    break
+  }
+  foreach gate $early_gates {
+    set gate_inst [sta::sta_to_db_inst $gate]
+    set clock_input [$gate_inst findITerm CLK]
+    set name "clock_delay_${round}_[incr delay_count]"
+    set delay [odb::dbInst_create $block $delay_master $name]
+    set delayed_net [odb::dbNet_create $block "${name}_net"]
+    $delayed_net setSigType CLOCK
+    [$delay findITerm A] connect [$clock_input getNet]
+    [$delay findITerm Y] connect $delayed_net
+    $clock_input disconnect
+    $clock_input connect $delayed_net
+    set gate_box [$gate_inst getBBox]
+    $delay setLocation [$gate_box xMin] [$gate_box yMin]
+    $delay setPlacementStatus PLACED
+  }
 }
 global_connect
 

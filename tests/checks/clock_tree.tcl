@@ -54,13 +54,37 @@ if {[llength [get_clocks -quiet $clock_name]] != 1} {
   fail "the SDC defines no clock $clock_name"
 }
 
-# Time propagated clocks on wires estimated from placement
-# The SDC's OCV derates are dropped, because the insertion limit is a plain
-# SS figure and the timing budget takes OCV on top of it.
+# Time propagated clocks on extracted or estimated wires
+# CLOCK_TREE_SPEF names an SS parasitics file from extraction. Without it the
+# wires are estimated from global routing where the database has it, else
+# from placement. The SDC's OCV derates are dropped, because the insertion
+# limit is a plain SS figure and the timing budget takes OCV on top of it.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 unset_timing_derate
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set parasitics placement
+if {[info exists ::env(CLOCK_TREE_PARASITICS)]} {
+  set parasitics $::env(CLOCK_TREE_PARASITICS)
+}
+switch -glob -- $parasitics {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_routing {
+    estimate_parasitics -global_routing
+  }
+  spef:* {
+    set spef_file [string range $parasitics 5 end]
+    if {![file exists $spef_file]} {
+      fail "$spef_file does not exist"
+    }
+    read_spef $spef_file
+  }
+  default {
+    fail "unknown parasitics source $parasitics"
+  }
+}
+puts "clock tree: wires from $parasitics"
 
 # Collect the register and SRAM clock pins on clk
 set sinks {}
