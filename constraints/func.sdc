@@ -83,7 +83,7 @@ set_output_delay {*}$core_edge -max 200 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
 # scan lockup latch
-# Stitching adds a DLLx1 latch where a chain passes from clk to cfg_clk. Its
+# Stitching adds a DLLx1 latch where a chain passes from cfg_clk to clk. Its
 # path to the next chain's SI carries nothing while scan_en is low, and the
 # shift mode times it at the tester's clock. Bound it to one core period.
 set scan_lockups [get_cells -quiet scan_lockup_*]

@@ -153,7 +153,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
 }
 
-# Order each group, with the cfg_clk flops as one run at one end
+# Order each group, with the cfg_clk flops as one run at its start
+# Every chain then ends on a clk flop, so no scan output leaves the block
+# from the cfg_clk domain in functional mode.
 set chains {}
 foreach group $groups {
   set core_part [serpentine [lsearch -all -inline -index 3 $group clk]]
@@ -171,9 +173,9 @@ foreach group $groups {
   set best_distance inf
   foreach core [list $core_part [lreverse $core_part]] {
     foreach cfg [list $cfg_part [lreverse $cfg_part]] {
-      set span [distance [lindex $core end] [lindex $cfg 0]]
+      set span [distance [lindex $cfg end] [lindex $core 0]]
       if {$span < $best_distance} {
-        set best [concat $core $cfg]
+        set best [concat $cfg $core]
         set best_distance $span
       }
     }

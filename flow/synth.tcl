@@ -1,5 +1,14 @@
 # Synthesis with scan flops
 
+# Keep every state machine in the encoding that the RTL gives it. A recoded
+# machine keeps its register's name with other bits, and sign-off then pairs
+# netlist and RTL registers wrongly.
+yosys -import
+rename synth synth_with_fsm
+proc synth {args} {
+  synth_with_fsm {*}$args -nofsm
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl
 
 # Swap each DFFHQN for the SDFH of the same size and Vt. The placer's netlist

@@ -54,6 +54,28 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the DLLx1 lockup latch that scan stitching puts where a chain changes clock domain, transparent while the launching clock is low so that the next domain takes the old bit whatever the skew between the trees"
 
+# Outputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize", "axi_arburst", "axi_arid"]
+reason = "reads are 16-byte aligned INCR bursts of at most 16 beats with size 4 and ID 0, as the interface specifies"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[10]", "res_data[11]", "res_data[12]", "res_data[13]", "res_data[14]", "res_data[15]", "res_data[156]", "res_data[157]", "res_data[158]", "res_data[159]"]
+reason = "reserved result bits 15:10 and 159:156, which the interface defines as 0"
+
+# Inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["axi_rid", "axi_rresp[0]"]
+reason = "every read uses ID 0, and an error response is told by bit 1 of the response alone (SLVERR or DECERR)"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]"]
+reason = "reserved command bits 63:45, which the interface defines as ignored"
+
 # Both reset pins are asynchronous and each enters a two-flop synchronizer
 [[crossing]]
 scheme = "reset"
