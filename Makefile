@@ -27,6 +27,11 @@ synth floorplan place cts grt route finish:
 
 # Hold the placed database to the floorplan and scan targets
 check-floorplan: place
+	$(MAKE) --no-print-directory floorplan-check
+
+# The same check on the database as it stands, without rebuilding a stage
+.PHONY: floorplan-check
+floorplan-check:
 	$(ORFS) run NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # Check constraints and taps of the placed database in every mode and corner
@@ -107,7 +112,7 @@ check-scan:
 # Run every own check, and fail at the end if any failed
 own-checks:
 	@failed=""; \
-	for check in xcheck check-clock-tree check-vt-mix check-scan check-floorplan; do \
+	for check in xcheck check-clock-tree check-vt-mix check-scan floorplan-check; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \

@@ -84,8 +84,47 @@ at FF. The records beside this table give the cause and the fix.
      -
      - 16,014
 
+   * - r04
+     - e630098
+     - clock tree, gates cloned; 332.4 ps, 80.4 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r04
+     - e630098
+     - global route; 318.6 ps, 70.9 ps
+     - +11
+     - 0
+     - +15
+     - 0
+     -
+     - 15,886
+   * - r04b
+     - e630098
+     - clock tree with cfg_clk tree; 332.4 ps, 75.0 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r04b
+     - e630098
+     - global route; 307.3 ps, 59.6 ps
+     - +12
+     - 0
+     - +15
+     - 0
+     -
+     - 15,874
+
 Records:
 
 * `r01_first_synthesis.rst`: the first cell count and the choice of 8 columns.
 * `r02_placement.rst`: the trial netlist through placement.
 * `r03_clock_tree_trial.rst`: the first clock tree and global route.
+* `r04_clock_tree.rst`: clock gates cloned by location, and the sign-off probe
+  that sent the design back to synthesis.

@@ -54,6 +54,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the DLLx1 lockup latch that scan stitching puts where a chain changes clock domain, transparent while the launching clock is low so that the next domain takes the old bit whatever the skew between the trees"
 
+# Flops that synthesis replaces with constants
+[[retimed]]
+registers = ["u_sequencer.current_rotate[4]", "u_sequencer.current_rotate[9]", "u_sequencer.current_half[6]", "u_sequencer.current_half[9]", "u_sequencer.current_half[12]", "u_sequencer.current_half[13]", "u_sequencer.current_half[15]", "u_sequencer.current_half[16]", "u_sequencer.current_half[18]", "u_sequencer.current_half[19]", "u_sequencer.current_half[20]", "u_sequencer.current_half[21]", "u_sequencer.current_half[22]", "u_sequencer.current_half[23]", "u_ref_loader.u_assembler.top_right[0]", "u_ref_loader.u_assembler.bottom_right[0]", "u_ref_loader.u_assembler.bottom_right[1]"]
+reason = "each of these bits is only ever loaded with one value (top_right is an even number less one, bottom_right four times the width less one, and the listed rotation and half bits are fixed for their group), so synthesis ties them off and only the first cycle from an arbitrary start state tells them apart"
+
 # Outputs that the interface fixes
 [[allow]]
 what = "constant_output"
