@@ -629,3 +629,13 @@ repairs timing on the built tree.
 
 You can find the measured insertion delay and skew in the run records, r03 for
 the first tree and its trials and r04 for the tree described here.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 066fc08, the last commit that changed ``rtl/``.
+The first full pass (runs r03 to r05) called for no RTL change. The clock tree
+misses of r03 were mended in the flow, and the sign-off probes of r04 in the
+synthesis settings, the scan stitching and the sign-off configuration. From
+the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and the run record that follows it names that reason.

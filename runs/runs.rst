@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow that decided something. Timing is at SS
 (0.63 V, 100 C) in ``func`` mode with 5% OCV, from the flow's own report on
 estimated parasitics and ideal clocks unless the record says otherwise. Hold is
-at FF. The records beside this table give the cause and the fix.
+at FF. Cell area counts the standard cells alone up to r02 and the
+standard cells with the seven SRAMs (6,086 um2) from r03 on. The records
+beside this table give the cause and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +122,33 @@ at FF. The records beside this table give the cause and the fix.
      - 0
      -
      - 15,874
+   * - r05
+     - cc50a4f
+     - placement
+     - +102
+     - 0
+     - -9.9
+     - 0
+     -
+     - 14,903
+   * - r05
+     - cc50a4f
+     - clock tree; 343.1 ps, 77.0 ps
+     - +12
+     - 0
+     - +15
+     -
+     -
+     - 15,222
+   * - r05
+     - cc50a4f
+     - global route; 314.5 ps, 62.5 ps
+     - +9
+     - 0
+     - +15
+     - 0
+     -
+     - 15,838
 
 Records:
 
@@ -128,3 +157,5 @@ Records:
 * `r03_clock_tree_trial.rst`: the first clock tree and global route.
 * `r04_clock_tree.rst`: clock gates cloned by location, and the sign-off probe
   that sent the design back to synthesis.
+* `r05_first_full_pass.rst`: the first run from synthesis to GDS and the
+  whole sign-off run.
