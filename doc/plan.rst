@@ -380,20 +380,24 @@ the ``clk`` tree (`Clock tree`_).
 Floorplan
 ---------
 
-The block is a rectangle sized by the floorplan stage at 46% utilization. The
-seven SRAMs take 6,086 um2: three window banks of 16.72 x 84.0 um, two edge
-stores of 16.72 x 42.0 um and two block buffers of 8.36 x 28.0 um. The
-scan-inserted netlist at 8 columns adds 8,825 um2 of cells, so the floorplan
-starts from 14,911 um2 and needs a core of 32,415 um2.
+The outline was sized at RTL freeze from the frozen netlist at 46% utilization,
+and is now fixed in the flow settings by ``DIE_AREA`` and ``CORE_AREA``, so
+that no later setting or change in synthesis moves it. The seven SRAMs take
+6,086 um2: three window banks of 16.72 x 84.0 um, two edge stores of 16.72 x
+42.0 um and two block buffers of 8.36 x 28.0 um. The scan-inserted netlist at
+8 columns adds 8,825 um2 of cells, so the floorplan starts from 14,911 um2 and
+needs a core of 32,415 um2.
 
-``CORE_ASPECT_RATIO`` is height over width, and 0.8 gives the widest shape that
-the limit of 1.0 to 1.25 allows. The clock root is at the south centre, where
-the longest clock run is half the width plus the height. That run gets shorter
-as the core widens, up to a ratio of 2, and comes to about 262 um at 1.25
-against 270 um for a square core. The core is 201.3 x 161.0 um before it is
-rounded to whole sites and rows (595 rows of 0.27 um), and 201.20 x 160.65 um
-after, which is 46.1% utilization. A 2 um margin on each side (``CORE_MARGIN``)
-makes the die 205.29 x 165.03 um, an aspect ratio of 1.244. Once the floorplan
+The core is 1.25 times as wide as it is high, the widest shape that the limit
+of 1.0 to 1.25 allows. The clock root is at the south centre, where the
+longest clock run is half the width plus the height. That run gets shorter as
+the core widens, up to a ratio of 2, and comes to about 262 um at 1.25 against
+270 um for a square core. A core of 201.3 x 161.0 um with a 2 um margin on
+each side gives the die of 205.152 x 164.922 um (33,834.1 um2, an aspect
+ratio of 1.244), and the core area from (2, 2) to (203.152, 162.922) um. The
+rows fill it on the site grid from (2.052, 2.16) to (203.148, 162.81) um: 595
+rows of 3,724 sites, 201.10 x 160.65 um, which is 46.2% utilization. The
+limits hold the die area between 33,700 and 33,900 um2. Once the floorplan
 stage has removed the buffers that synthesis left, utilization is 45.0% (run
 r02c).
 

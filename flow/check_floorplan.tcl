@@ -35,13 +35,14 @@ foreach inst [$floorplan_block getInsts] {
   set instance_area [expr {$instance_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
 set utilization [expr {100.0 * $instance_area / [area_of [$floorplan_block getCoreArea]]}]
-report [expr {$::env(CORE_UTILIZATION) == 46 && abs($utilization - 46.0) <= 1.5}] utilization \
-  [format "%.1f%% of the core at the floorplan, CORE_UTILIZATION %s (46%% wanted)" $utilization $::env(CORE_UTILIZATION)]
+report [expr {abs($utilization - 46.0) <= 1.5}] utilization \
+  [format "%.1f%% of the core at the floorplan (46%% wanted)" $utilization]
 
 # Outline
 set die [$block getDieArea]
-set ratio $::env(CORE_ASPECT_RATIO)
-report [expr {$ratio >= 0.8 && $ratio <= 1.0}] aspect "CORE_ASPECT_RATIO $ratio, height over width (0.8 to 1.0)"
+set die_area [area_of $die]
+report [expr {$die_area >= 33700 && $die_area <= 33900}] outline \
+  [format "die area %.1f um2 (33,700 to 33,900)" $die_area]
 set aspect [expr {[$die dx] / double([$die dy])}]
 report [expr {$aspect >= 1.0 && $aspect <= 1.25}] aspect \
   [format "die %.2f x %.2f um, width over height %.3f (1.0 to 1.25)" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $aspect]

@@ -45,12 +45,11 @@ export SYNTH_SCRIPT            = $(FLOW_DIR)/synth.tcl
 # size only slow it down.
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scan.tcl
 export REMOVE_ABC_BUFFERS  = 1
-export CORE_UTILIZATION    = 46
-export CORE_MARGIN         = 2
 
-# CORE_ASPECT_RATIO is height over width, so 0.8 makes the core 1.25 times
-# as wide as it is high.
-export CORE_ASPECT_RATIO   = 0.8
+# The outline is fixed at RTL freeze, from the frozen netlist at 46%
+# utilization with a 2 um margin and aspect 1.25 (doc/plan.rst, Outline).
+export DIE_AREA            = 0 0 205.152 164.922
+export CORE_AREA           = 2 2 203.152 162.922
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
@@ -82,6 +81,9 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_SDC_FILE         = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 15
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/hold_cells.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

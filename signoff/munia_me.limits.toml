@@ -96,3 +96,10 @@ max = 2200
 [[goal]]
 figure = "bench_result_latency"
 max = 29
+
+# Outline at RTL freeze: the frozen netlist's cells and SRAMs at 46% of the
+# core, with its 2 um margin, as a rectangle of aspect 1.0 to 1.25
+[[goal]]
+figure = "die_area_um2"
+min = 33700
+max = 33900

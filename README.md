@@ -77,7 +77,6 @@ columns that quarter holds the end of the hand-off chain, which shifts in
 zeros, so the inverted count only re-writes zeros.
 
 ## Using the repository
-## Using the repository
 
 The project needs these installed tools: `signoff` (the sign-off command),
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
