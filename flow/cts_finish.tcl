@@ -35,10 +35,11 @@ while {[llength $frontier]} {
 }
 puts "Clock tree: [llength $clock_nets] buffered register nets on clk"
 
-# Hang each SRAM clock pin on a BUFx16f of its own, fed from the net that
-# feeds the nearest leaf buffer, so that the macro sees the registers'
-# arrival. Its 25 fF pin would slow a shared leaf buffer, and a leaf-sized
-# buffer reaches it 15 ps after the registers.
+# Hang each SRAM clock pin on a BUFx16f of its own, fed from the net one
+# level above the nearest leaf buffer. The macro then sees its clock about
+# one tree stage before the registers around it, which its 50 ps hold time on
+# every input needs, and its read data gets the time. Its 25 fF pin would
+# slow a shared leaf buffer.
 set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set buffer_count 0
 foreach entry $::sram_clock_pins {
@@ -66,11 +67,17 @@ foreach entry $::sram_clock_pins {
     error "Clock tree: no register leaf of clk for $inst_name/$pin_name"
   }
 
+  set feed_net [[$nearest findITerm A] getNet]
+  set parent [$feed_net getFirstOutput]
+  if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    set feed_net [[[$parent getInst] findITerm A] getNet]
+  }
+
   set name "sram_clock_buffer_[regsub -all {[^A-Za-z0-9]} $inst_name _]_$pin_name"
   set buffer [odb::dbInst_create $block $sram_buffer_master $name]
   set output_net [odb::dbNet_create $block "${name}_net"]
   $output_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $output_net
   $iterm connect $output_net
 
@@ -79,8 +86,8 @@ foreach entry $::sram_clock_pins {
   $buffer setLocation [expr {$pin_x + $offset}] $pin_y
   $buffer setPlacementStatus PLACED
   incr buffer_count
-  puts [format "Clock tree: %s/%s fed beside %s (%.1f um away)" $inst_name $pin_name \
-    [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+  puts [format "Clock tree: %s/%s fed from %s, above %s (%.1f um away)" $inst_name $pin_name \
+    [$feed_net getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
 }
 global_connect
 
@@ -147,7 +154,10 @@ global_connect
 # paths. The cfg_clk tree of some 80 registers is two buffers deep and reaches
 # them about 250 ps before clk reaches its registers, so cfg_clk gets a chain
 # of BUFx2 ahead of its root until the mean register arrivals of the two
-# clocks lie within 10 ps, at most four rounds.
+# clocks lie within 10 ps, at most four rounds. The arrivals are judged with
+# M5's resistance, which the tree is built and routed with. On the platform's
+# estimate r08 put cfg_clk 60 ps after clk on the extracted wires.
+set_wire_rc -clock -layer M5
 proc mean_register_arrival {clock} {
   set total 0.0
   set count 0
@@ -222,9 +232,11 @@ global_connect
 
 # Time the built tree and repair against its arrivals. The port budgets
 # count from the mean register arrival, so the constraints are read again.
+source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_helper
 
 # Legalize the repair and the SRAM clock buffers

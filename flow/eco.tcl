@@ -63,6 +63,7 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # and at the flow's 15 ps margin the r08 ECO added 518 hold buffers and lost
 # 3 ps of setup on an input path.
 set ::env(HOLD_SLACK_MARGIN) 0
+source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_helper
 
 # Legalize new and resized cells around the others, which stay where they are
