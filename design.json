@@ -68,6 +68,7 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
+      "+test=full_range",
       "+test=random +seed=1",
       "+test=random +seed=7",
       "+test=edges",

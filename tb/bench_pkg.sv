@@ -335,10 +335,11 @@ package bench_pkg;
       text = {text, $sformatf("\n  expected %s (weight %0d, tile %0dx%0d)", result_text(expected),
                               record.weight[n], record.geometry[n].width, record.geometry[n].height)};
     end
-    return $sformatf({"command %0d (taken at cycle %0d) at tile %0d block (%0d,%0d) center (%0d,%0d):",
-                      "\n  got      %s%s"}, record.index, record.accept_cycle, record.command.tile,
-                     record.command.block_x, record.command.block_y, record.command.center_x,
-                     record.command.center_y, result_text(got), text);
+    // Keep each format one literal, because Verilator reads a concatenated format as a number.
+    return {$sformatf("command %0d (taken at cycle %0d) at tile %0d block (%0d,%0d) center (%0d,%0d):",
+                      record.index, record.accept_cycle, record.command.tile, record.command.block_x,
+                      record.command.block_y, record.command.center_x, record.command.center_y),
+            $sformatf("\n  got      %s%s", result_text(got), text)};
   endfunction
 
 endpackage

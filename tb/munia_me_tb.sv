@@ -178,9 +178,9 @@ module munia_me_tb;
     end
     if (!core_samples[2]) begin
       if (cmd_ready || blk_ready || axi_arvalid || axi_rready || res_valid)
-        fail($sformatf({"core port active %0d edges after E0 ",
-                        "(cmd_ready %0b blk_ready %0b arvalid %0b rready %0b res_valid %0b)"},
-                       int'(cycle) - core_e0_cycle, cmd_ready, blk_ready, axi_arvalid, axi_rready, res_valid));
+        fail({$sformatf("core port active %0d edges after E0 ", int'(cycle) - core_e0_cycle),
+              $sformatf("(cmd_ready %0b blk_ready %0b arvalid %0b rready %0b res_valid %0b)", cmd_ready, blk_ready,
+                        axi_arvalid, axi_rready, res_valid)});
       reset_window_checked = 1;
     end
     if (rst_n && core_samples[0] && core_samples[1] && !core_samples[2]) begin
@@ -506,6 +506,81 @@ module munia_me_tb;
     $display("FIGURE block_cycles %0d", block_cycles);
     $display("FIGURE columns %0d", columns);
     $display("FIGURE result_latency %0d", worst_latency);
+  endtask
+
+  // full ranges across tiles
+
+  // A full range reads no sample outside the tile, so no candidate is skipped or padded.
+  function automatic bit range_inside(command_t fields, geometry_t geometry);
+    int x;
+    int y;
+    x = range_origin_x(fields);
+    y = range_origin_y(fields);
+    return x >= 0 && y >= 0 && x + RangeWidth + 15 <= geometry.width && y + RangeHeight + 15 <= geometry.height;
+  endfunction
+
+  task automatic test_full_range();
+    localparam int Tiles = 5;
+    localparam int PerTile = 2;
+    localparam int Blocks = Tiles * PerTile;
+    geometry_t frame;
+    int weights [Tiles] = '{80, 192, 48, 256, 112};
+    int tile_changes;
+    int last_tile;
+    int total_cycles;
+    int block_cycles;
+
+    frame = shape(480, 480, FrameBase + 32'(480 * FrameWidth - 8 * 480), FrameWidth, 480);
+    note("phase 1: registers for tile row 1 of a 3840x1920 frame, 480x480 tiles");
+    set_geometry(frame);
+    for (int t = 0; t < Tiles; t++) set_weight(9 + t, weights[t]);
+
+    // Each tile takes a block near its left edge, then one near its right edge, so every tile
+    // change moves the run across the edge shared with the next tile. The two blocks of tile 9
+    // put their ranges against its top-left and bottom-right corners.
+    note($sformatf("phase 2: %0d full-range blocks over tiles 9 to 13, ports held full", Blocks));
+    tile_changes = 0;
+    last_tile = -1;
+    for (int t = 0; t < Tiles; t++) begin
+      for (int n = 0; n < PerTile; n++) begin
+        command_item_t item;
+        command_t fields;
+        int tile;
+        int bx;
+        int by;
+        int cx;
+        int cy;
+        int motion_x;
+        int motion_y;
+        tile = 9 + t;
+        bx = (n == 0) ? 2 + t % 2 : 27 - t % 2;
+        by = (n == 0) ? 1 + 6 * t : 27 - 5 * t;
+        cx = (n == 0) ? 4 * t : 1 - 4 * t;
+        cy = (n == 0) ? 3 * t : 17 - 9 * t;
+        motion_x = $urandom_range(0, 24) - 12;
+        motion_y = $urandom_range(0, 12) - 6;
+        item = command(tile, bx, by, cx, cy);
+        fields = command_t'(item.data);
+
+        // check the choice before it is sent
+        if (!range_inside(fields, frame))
+          fail($sformatf("block (%0d,%0d) center (%0d,%0d) of tile %0d is not a full range", bx, by, cx, cy, tile));
+        if (tile != last_tile && last_tile >= 0) tile_changes++;
+        last_tile = tile;
+
+        issue(item, reference_block(frame, tile, 16 * bx + cx + motion_x, 16 * by + cy + motion_y, 2));
+      end
+    end
+    if (tile_changes != 4) fail($sformatf("the run crosses %0d tile edges, expected 4", tile_changes));
+
+    while (results_received < Blocks) settle();
+
+    // count from the first acceptance, as the workload does
+    total_cycles = result_transfer_cycle[Blocks - 1] - first_accept_cycle;
+    block_cycles = (total_cycles + Blocks - 1) / Blocks;
+    note($sformatf("%0d results in %0d cycles from the first acceptance", Blocks, total_cycles));
+    summary();
+    $display("FIGURE block_cycles_full_range %0d", block_cycles);
   endtask
 
   // random commands
@@ -1319,6 +1394,7 @@ module munia_me_tb;
 
     case (test_name)
       "workload": test_workload();
+      "full_range": test_full_range();
       "random": test_random();
       "edges": test_edges();
       "writes": test_writes();
