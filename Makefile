@@ -63,6 +63,32 @@ eco:
 bumps: floorplan
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps
 
+# Report a global-route trial: cells, hold cells, slack and clock arrivals
+.PHONY: grt-report
+grt-report:
+	$(ORFS) run NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/grt_report.tcl RUN_LOG_NAME_STEM=grt_report
+
+# Break the hold buffers down by endpoint class, unit, mode and corner. Each
+# mode is timed in a session of its own, as sign-off does, and a last step
+# joins the two into the tables.
+HOLD_VARIANT ?= $(FLOW_VARIANT)
+HOLD_STAGE   ?= 5_1_grt
+
+ORFS_HOLD = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	FLOW_VARIANT=$(HOLD_VARIANT) \
+	NUM_CORES=2 \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	HOLD_REPORT_STAGE=$(HOLD_STAGE) \
+	RUN_SCRIPT=$(CURDIR)/flow/hold_report.tcl
+
+.PHONY: hold-report
+hold-report:
+	$(ORFS_HOLD) run HOLD_REPORT_STEP=func RUN_LOG_NAME_STEM=hold_report_func
+	$(ORFS_HOLD) run HOLD_REPORT_STEP=shift RUN_LOG_NAME_STEM=hold_report_shift
+	$(ORFS_HOLD) run HOLD_REPORT_STEP=tables RUN_LOG_NAME_STEM=hold_report
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
