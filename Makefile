@@ -165,3 +165,65 @@ signoff:
 	signoff run signoff/munia_me.toml -j 8 -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=eco CHECK_STAGE=6_final || status=1; \
 	exit $$status
+
+# Hand-off views
+# VIEWS_ODB is the final database, and VIEWS_PARASITICS holds the extracted
+# parasitics of the sign-off run on it. Each timing session loads one corner.
+VIEWS_VARIANT    ?= recovery
+VIEWS_ODB        ?= $(FLOW_BUILD)/results/asap7/munia_me/$(VIEWS_VARIANT)/6_final.odb
+VIEWS_PARASITICS ?= build/signoff/recovery/parasitics
+VIEWS_DIR        ?= build/views
+VIEWS_CORNERS     = SS FF
+VIEWS_MODES       = func shift
+
+ORFS_VIEWS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	FLOW_VARIANT=$(VIEWS_VARIANT) \
+	NUM_CORES=2 \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
+	VIEWS_PARASITICS=$(abspath $(VIEWS_PARASITICS)) \
+	VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+.PHONY: views views-layout views-liberty views-sdc check-views
+
+views: views-layout views-liberty views-sdc
+
+# Copy the layout and parasitics, and write the abstract and netlist
+views-layout:
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_ODB:.odb=.gds) $(VIEWS_DIR)/munia_me.gds
+	for corner in $(VIEWS_CORNERS); do \
+	  cp $(VIEWS_PARASITICS)/$$corner.spef $(VIEWS_DIR)/munia_me_$$corner.spef || exit 1; \
+	done
+	$(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views
+
+# Write a timing model of each corner in a session of its own
+views-liberty:
+	mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEWS_CORNERS); do \
+	  $(ORFS_VIEWS) run VIEWS_CORNER=$$corner RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+# Write each mode's constraints with the port delays resolved at each corner
+views-sdc:
+	mkdir -p $(VIEWS_DIR)
+	for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    $(ORFS_VIEWS) run VIEWS_MODE=$$mode VIEWS_CORNER=$$corner RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl \
+	      RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+	  done; \
+	done
+
+# Read the views back against the final database, and fail at the end if any
+# part failed
+check-views:
+	@failed=""; \
+	for part in layout $(VIEWS_CORNERS); do \
+	  $(ORFS_VIEWS) run VIEWS_CHECK=$$part RUN_SCRIPT=$(CURDIR)/tests/checks/views.tcl \
+	    RUN_LOG_NAME_STEM=check_views_$$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views: failed:$$failed"; exit 1; fi; \
+	echo "views: all parts passed"
