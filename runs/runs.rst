@@ -188,6 +188,51 @@ the fix.
      - 0
      - 0
      - 15,920
+   * - r10-pre
+     - 2082493
+     - global route (r08 flow on the fixed outline)
+     - +29.5
+     - 0
+     - +14.7
+     - 0
+     -
+     - 15,862
+   * - r10-a
+     - aa4d6a2
+     - global route (delay cells, early SRAM clock)
+     - +23.3
+     - 0
+     - +14.6
+     - 0
+     -
+     - 15,753
+   * - r10-b
+     - aa4d6a2 and banks R0
+     - global route; banks left MX
+     - +1.0
+     - 0
+     - +15.0
+     - 0
+     -
+     - 15,894
+   * - r11
+     - aa4d6a2
+     - GDS; sign-off fails record alone
+     - +11
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 15,753
+   * - r11 ECO
+     - aa4d6a2
+     - ECO stage; every limit met, record of r08 not renewed
+     - +6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 15,755
 
 Records:
 
@@ -204,3 +249,9 @@ Records:
   in the flow.
 * `r08_first_pass_closed.rst`: the denser grid and spaced SRAMs to GDS, and
   the ECO stage that closed the first pass.
+* `r09_own_checks_seen_failing.rst`: the four-state simulation, the Vt mix
+  check and the scan chain check, each on a bad input.
+* `r10_hold_and_orientation_trials.rst`: the hold-buffer breakdown, the delay
+  cells and early SRAM clock, and the banks at R0, judged at global route.
+* `r11_closure.rst`: the r10-a flow to GDS with its ECO stage, and its worst
+  paths.
