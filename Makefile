@@ -146,24 +146,33 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
 
-# Rebuild the design from a clean build folder to GDS, run sign-off on it for
-# its parasitics, repair it by the ECO stage, and sign off the ECO database with
-# the own checks. It takes hours, so it stays out of CI.
+# Rebuild the design from a clean build folder to GDS, extract it for the ECO
+# stage, sign off the ECO database with the own checks, recover its Vt mix,
+# sign off the recovered database with the own checks, and write and check the
+# hand-off views. It takes hours, so it stays out of CI. SIGNOFF_FLAGS passes
+# --record or --release to both sign-off runs.
 .PHONY: gds signoff
 gds:
 	$(ORFS) finish
 	$(ORFS) gds
 
 BASE_SIGNOFF_OUT ?= build/signoff/base
+SIGNOFF_FLAGS    ?=
 
 signoff:
-	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT) $(BASE_SIGNOFF_OUT)
+	rm -rf $(FLOW_BUILD) build/signoff build/checks build/dft $(VIEWS_DIR)
 	$(MAKE) --no-print-directory gds
-	-signoff run signoff/munia_me.toml -j 8 --out $(BASE_SIGNOFF_OUT)
+	signoff run signoff/munia_me.toml -j 8 --only parasitics --out $(BASE_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(BASE_SIGNOFF_OUT)/parasitics
 	@status=0; \
-	signoff run signoff/munia_me.toml -j 8 -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/munia_me.toml -j 8 -D results=$(ECO_RESULTS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=eco CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory recovery RECOVERY_PARASITICS=$(SIGNOFF_OUT)/parasitics || exit 1; \
+	$(MAKE) --no-print-directory recovery-signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=recovery CHECK_STAGE=6_final \
+	  SIGNOFF_OUT=$(RECOVERY_SIGNOFF_OUT) VT_MIX_AFTER_RECOVERY=1 || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_PARASITICS=$(RECOVERY_SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) --no-print-directory check-views VIEWS_PARASITICS=$(RECOVERY_SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
 # Hand-off views
@@ -227,3 +236,44 @@ check-views:
 	done; \
 	if [ -n "$$failed" ]; then echo "views: failed:$$failed"; exit 1; fi; \
 	echo "views: all parts passed"
+
+# Vt recovery of the closed block, as variant recovery
+# RECOVERY_FROM is the closed variant, and RECOVERY_PARASITICS holds the
+# extracted parasitics of the sign-off run on it. The func session raises the
+# cells, and the shift session lowers again any that a shift path needs.
+RECOVERY_FROM        ?= eco
+RECOVERY_PARASITICS  ?= $(SIGNOFF_OUT)/parasitics
+RECOVERY_RESULTS     = $(FLOW_BUILD)/results/asap7/munia_me/recovery
+RECOVERY_REPORTS     = $(FLOW_BUILD)/reports/asap7/munia_me/recovery
+RECOVERY_SIGNOFF_OUT ?= build/signoff/recovery
+
+ORFS_RECOVERY = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	FLOW_VARIANT=recovery \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	RECOVERY_PARASITICS=$(abspath $(RECOVERY_PARASITICS)) \
+	RUN_SCRIPT=$(CURDIR)/eco/recovery.tcl
+
+.PHONY: recovery recovery-signoff
+
+recovery:
+	mkdir -p $(RECOVERY_RESULTS) $(RECOVERY_REPORTS)
+	cp $(FLOW_BUILD)/results/asap7/munia_me/$(RECOVERY_FROM)/6_final.odb \
+	  $(FLOW_BUILD)/results/asap7/munia_me/$(RECOVERY_FROM)/6_final.sdc \
+	  $(FLOW_BUILD)/results/asap7/munia_me/$(RECOVERY_FROM)/1_2_yosys.v $(RECOVERY_RESULTS)/
+	cp $(FLOW_BUILD)/reports/asap7/munia_me/$(RECOVERY_FROM)/scan_chains.txt $(RECOVERY_REPORTS)/
+	$(ORFS_RECOVERY) run RECOVERY_MODE=func RUN_LOG_NAME_STEM=recovery_func
+	$(ORFS_RECOVERY) run RECOVERY_MODE=shift RUN_LOG_NAME_STEM=recovery_shift
+	$(ORFS_RECOVERY) do-6_report do-gds
+
+# Sign off the recovered block, then hold it to the Vt mix after recovery
+recovery-signoff:
+	@status=0; \
+	signoff run signoff/munia_me_recovery.toml -j 8 -D results=$(RECOVERY_RESULTS) \
+	  -D closed=$(FLOW_BUILD)/results/asap7/munia_me/$(RECOVERY_FROM) $(SIGNOFF_FLAGS) \
+	  --out $(RECOVERY_SIGNOFF_OUT) || status=1; \
+	VT_MIX_AFTER_RECOVERY=1 VT_MIX_INPUT=$(RECOVERY_RESULTS)/6_final.odb \
+	  openroad -exit -no_splash -threads 3 tests/checks/vt_mix.tcl || status=1; \
+	exit $$status
