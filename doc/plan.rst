@@ -498,7 +498,7 @@ Each port group is on the side of the block that it connects to. The ``axi_``
 pins (188) are on the north edge, ``cmd_`` and ``blk_`` (196) on the west and
 ``res_`` (162) on the east. The clocks, resets, scan ports and ``reg_`` (112)
 are on the south edge. The pin script puts ``clk`` on the M5 track nearest the
-middle of the south edge (x = 102.636 um), under the root of the tree, and
+middle of the south edge (x = 102.588 um), under the root of the tree, and
 holds every other port to its side by prefix. The pin placer chooses the rest,
 on M5 on the north and south edges and on M4 on the west and east edges.
 
@@ -564,7 +564,7 @@ pitch of one rail given below.
 Vias join each layer to the next layer that has straps, with stacked vias from
 M2 to M5. The default via arrays from M6 to M7 and from M8 to M9 break the cut
 spacing rules, so those connections use a cut pitch of 0.078 um and 0.114 um.
-The die is 205.29 um wide and holds 18 VDD and 19 VSS straps on M9. On the
+The die is 205.152 um wide and holds 18 VDD and 19 VSS straps on M9. On the
 signal layers the grid takes 4.4% of M5 (outside the SRAMs), 10.7% of M6 and
 20.1% of M7. M7 carries almost no signal wire (574 um in r06).
 
@@ -643,24 +643,104 @@ so each gate drives its group directly. The gates are clustered 12 at most withi
 that no leaf buffer drives gates across the array.
 
 After the tree is built, each SRAM clock pin is hung on a separate ``BUFx16f``,
-fed from the net that feeds the nearest register leaf buffer and placed 2 um
-outside the pin edge. The 25 fF clock pin would slow a shared leaf buffer, and
-a leaf-sized buffer reaches it about 15 ps after the registers. An SRAM then
-sees about the same arrival as the registers around it, and any offset between
-them counts against the skew limit, not the insertion limit. Last, a clock gate
-whose registers arrive on average more than 60 ps before the latest register
-gets a ``BUFx2`` ahead of its clock input, in up to three rounds. These
-arrivals are judged on the platform's clock wire estimate, which the routed
-tree follows more closely than the M5 estimate. The port budgets count from the
-mean register arrival, so the flow reads the constraints again before it
-repairs timing on the built tree.
+fed from the net one level above the nearest register leaf buffer and placed
+2 um outside the pin edge. The 25 fF clock pin would slow a shared leaf buffer.
+Fed a level up, the SRAM is clocked about one tree stage before the registers
+around it, 29 to 44 ps at SS and 12 to 24 ps at FF on global-route wires (run
+r10). Each SRAM input needs 50 ps of hold, which this early clock gives
+without hold buffers, and the read data gets the same time. The offset counts
+against the 80 ps skew limit. Last, a clock gate whose registers arrive on
+average more than 60 ps before the latest register gets a ``BUFx2`` ahead of
+its clock input, in up to three rounds. These arrivals are judged on the
+platform's clock wire estimate, which the routed tree follows more closely
+than the M5 estimate at the gates. The port budgets count from the mean
+register arrival, so the flow reads the constraints again before it repairs
+timing on the built tree.
 
 The ``cfg_clk`` tree serves about 80 registers and is two buffers deep, so it
 reached its registers about 180 ps (SS) before ``clk`` reached its own in run
 r06, and the register bridge's crossings missed hold in ``shift`` mode by up
 to 128 ps. The flow therefore puts a chain of ``BUFx2`` cells ahead of the
 ``cfg_clk`` root, sized from the measured gap, in up to four rounds, until the
-mean register arrivals of the two clocks lie within 10 ps.
+mean register arrivals of the two clocks lie within 10 ps. The gap is judged
+with M5's resistance, which the tree is built with. Judged on the platform's
+estimate in r08, ``cfg_clk`` landed 60 ps after ``clk`` on extracted wires,
+and judged on M5 in r11, 22 ps after.
+
+Hold repair
+-----------
+
+The flow repairs hold at the clock tree and again at global route, with a
+margin of 15 ps at SS and FF. The platform's pattern ``*xp*_ASAP7*`` in the
+list of unused cells also bars the kit's hold delay cells (``HB1xp67`` to
+``HB4xp67``). The flow therefore replaces that pattern by the names it
+matches, less the delay cells, before each repair. With the delay cells and
+the early SRAM clock, the hold buffers at global route fell from 8,036
+``BUFx2`` to 4,660 ``HB4xp67`` (run r10). Scan links from one flop's output
+to the next flop's scan input take 3,964 of them, and 3,921 serve endpoints
+that hold at 0 ps without them and are there for the margin. ``make
+hold-report`` gives the breakdown by endpoint class, unit, mode and corner.
+
+ECO stages
+----------
+
+Two ECOs follow the routed database, each a script on the database of the
+stage before. The frozen RTL and flow scripts stay as they are, so ``make``
+rebuilds every database they start from.
+
+The timing ECO (``flow/eco.tcl``, ``make eco``) reads the routed database with
+the extracted parasitics of a sign-off run, one file a corner. It repairs slew
+and capacitance, then hold where it misses, and routes the changed nets
+again. It writes the variant ``eco``.
+
+The recovery ECO (``eco/recovery.tcl``, ``make recovery``) raises cells of the
+``eco`` database to a higher threshold (SLVT to LVT, LVT to RVT) on the
+parasitics of the sign-off run on that database. It visits cells in order of
+the worst setup slack through them, in batches, and times the block again
+after each batch. A batch that breaks a margin is split until the cells that
+break it are found, and those are put back. Clock tree cells, SRAMs and the
+lockup latch keep their masters. A swap keeps the footprint, so no cell moves
+and no wire changes, and the script stops with an error if one does. The
+``func`` constraints and the ``shift`` constraints are timed in separate
+sessions, because the sign-off helper that sets the port delays refuses a
+second mode in one session. The ``shift`` session puts back any raised cell
+that a shift path needs. The result is the variant ``recovery``, which
+``signoff/munia_me_recovery.toml`` signs off against a frozen copy of the
+``eco`` database.
+
+The recovery keeps 10 ps of setup at SS and 5 ps of hold at FF, or the
+starting slack where that is less. The margins cover the gap between the
+script's timing and sign-off's, measured on the routed database of r11
+before its ECO stage and on its recovered copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Slack (ps)
+     - Script before
+     - Script after
+     - Sign-off after
+   * - Setup at SS, ``func``
+     - +11.1 (sign-off +10.8)
+     - +11.1
+     - +13.5
+   * - Hold at FF, ``func``
+     - +2.1 (sign-off +1.8)
+     - +11.3
+     - +11.0
+   * - Hold at FF, ``shift``
+     - +7.5 (sign-off +1.8)
+     - +14.1
+     - +11.0
+
+Setup and ``func`` hold agree within 0.3 ps where the script is optimistic,
+so 10 ps of setup is well clear of it. The ``shift`` hold reads 5.7 ps better
+in the script than in sign-off, and the cause was not found. Sign-off gave the
+same worst hold in both modes, at the same endpoint, so the 5 ps hold margin
+rests on the ``func`` session, which matched sign-off within 0.3 ps. The
+starting slack sets the floor when it is below a margin, so the recovery
+leaves no worst slack below what it found.
 
 The measured insertion delay and skew are in the run records: r03 for the
 first tree and its trials, r04 for the cloned gates, and r06 onward for the
