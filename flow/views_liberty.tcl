@@ -4,30 +4,8 @@ set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
 set project [file dirname [file dirname [file normalize [info script]]]]
 
-# Read this corner's libraries alone
-# With both corners loaded, write_timing_model gives the fast view the slow
-# clock-to-output, which hides hold misses at the top.
-switch -- $corner {
-  SS {
-    set libraries $::env(WC_NLDM_LIB_FILES)
-  }
-  FF {
-    set libraries $::env(BC_NLDM_LIB_FILES)
-  }
-  default {
-    error "views: no libraries for corner $corner"
-  }
-}
-suppress_message STA 1212
-foreach library [concat $libraries $::env(ADDITIONAL_LIBS)] {
-  read_liberty $library
-}
-read_db $::env(VIEWS_ODB)
-
-# Read the sign-off run's parasitics of this corner
-set spef $::env(VIEWS_PARASITICS)/$corner.spef
-puts "views: $corner corner from $spef"
-read_spef $spef
+# Read the block at this corner
+source [file join $project flow views_corner.tcl]
 
 # Read the functional constraints without drivers and loads
 # write_timing_model counts each input's driving cell into its arcs, and the

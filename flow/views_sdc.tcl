@@ -5,26 +5,8 @@ set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
 set project [file dirname [file dirname [file normalize [info script]]]]
 
-# Read the block at this corner with its sign-off parasitics
-switch -- $corner {
-  SS {
-    set libraries $::env(WC_NLDM_LIB_FILES)
-  }
-  FF {
-    set libraries $::env(BC_NLDM_LIB_FILES)
-  }
-  default {
-    error "views: no libraries for corner $corner"
-  }
-}
-suppress_message STA 1212
-foreach library [concat $libraries $::env(ADDITIONAL_LIBS)] {
-  read_liberty $library
-}
-read_db $::env(VIEWS_ODB)
-set spef $::env(VIEWS_PARASITICS)/$corner.spef
-puts "views: $mode constraints at $corner, wires from $spef"
-read_spef $spef
+# Read the block at this corner
+source [file join $project flow views_corner.tcl]
 
 # Turn each port delay that counts from a register's clock pin into a plain
 # number from the clock port's edge. A maximum delay takes the pin's late
