@@ -68,6 +68,11 @@ bumps: floorplan
 grt-report:
 	$(ORFS) run NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/grt_report.tcl RUN_LOG_NAME_STEM=grt_report
 
+# Report power at SS, for the leakage of a database (FLOW_VARIANT picks it)
+.PHONY: leakage-ss
+leakage-ss:
+	$(ORFS) run NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/leakage_ss.tcl RUN_LOG_NAME_STEM=leakage_ss
+
 # Break the hold buffers down by endpoint class, unit, mode and corner. Each
 # mode is timed in a session of its own, as sign-off does, and a last step
 # joins the two into the tables.
