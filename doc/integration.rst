@@ -235,8 +235,8 @@ Setup slack, ``func``                  +6.3 ps at SS, +143.5 ps at TT, +220.2 ps
 Hold slack, ``func``                   +31.8 ps at SS, +9.8 ps at FF
 Setup slack, ``shift``, SS             +4,766.9 ps
 Hold slack, ``shift``                  +31.8 ps at SS, +9.8 ps at FF
-Insertion delay of ``clk`` at SS       274.1 ps
-Skew of ``clk`` at SS                  64.7 ps
+Insertion delay of ``clk`` at SS       274.0 ps
+Skew of ``clk`` at SS                  64.6 ps
 Mean register arrival at SS            247.3 ps for ``clk``, 269.5 ps for ``cfg_clk``
 Port skew                              20.7 ps
 Clock slew at register pins            at most 41.9 ps

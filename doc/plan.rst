@@ -734,8 +734,10 @@ before its ECO stage and on its recovered copy:
      - +14.1
      - +11.0
 
-Setup and ``func`` hold agree within 0.3 ps where the script is optimistic,
-so 10 ps of setup is well clear of it. The ``shift`` hold reads 5.7 ps better
+Setup and ``func`` hold agree within 0.3 ps where the script is optimistic.
+On the closed block of r12 the script read +7.0 ps of setup where sign-off
+read +5.8 ps, so its setup can be 1.2 ps optimistic, well inside the 10 ps
+margin. The ``shift`` hold reads 5.7 ps better
 in the script than in sign-off, and the cause was not found. Sign-off gave the
 same worst hold in both modes, at the same endpoint, so the 5 ps hold margin
 rests on the ``func`` session, which matched sign-off within 0.3 ps. The

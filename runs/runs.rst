@@ -233,6 +233,24 @@ the fix.
      - 0
      - 0
      - 15,755
+   * - r12 ECO
+     - 6ffec0a
+     - clean ``make signoff``; SIGNOFF PASS, release 1.0 closed block
+     - +6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 15,755
+   * - r12 recovery
+     - 6ffec0a
+     - Vt recovery ECO; SIGNOFF PASS, release 1.0
+     - +6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 15,755
 
 Records:
 
@@ -255,3 +273,5 @@ Records:
   cells and early SRAM clock, and the banks at R0, judged at global route.
 * `r11_closure.rst`: the r10-a flow to GDS with its ECO stage, and its worst
   paths.
+* `r12_release.rst`: release 1.0, the clean rebuild with both ECOs, the
+  recovery's before-and-after figures and the hand-off views.
