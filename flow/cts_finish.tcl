@@ -230,6 +230,9 @@ if {$gap >= 10.0} {
 }
 global_connect
 
+# Stitch the scan chains again along the tree's leaves
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Time the built tree and repair against its arrivals. The port budgets
 # count from the mean register arrival, so the constraints are read again.
 source $::env(PLATFORM_DIR)/setRC.tcl

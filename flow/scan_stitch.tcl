@@ -4,40 +4,7 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set chain_count 16
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {from to} {
-  return [expr {abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}]
-}
-
-# Follow a clock net back through clock gates and buffers to its port
-proc clock_source {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set upstream NULL
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      if {[string match ICG* $cell]} {
-        set upstream [[$inst findITerm CLK] getNet]
-      } elseif {[regexp {^(BUF|HB)} $cell]} {
-        set upstream [[$inst findITerm A] getNet]
-      }
-    }
-    set net $upstream
-  }
-  return ""
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 # Cut a set of flops into groups of equal size, across the longer side first
 proc split_groups {flops count} {

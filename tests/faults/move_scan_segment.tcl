@@ -1,6 +1,6 @@
 # Deliberate test bug: scan flops moved to another chain
 
-set database build/flow/results/asap7/munia_me/base/3_place.odb
+set database build/flow/results/asap7/munia_me/base/4_cts.odb
 set chain_report build/flow/reports/asap7/munia_me/base/scan_chains.txt
 puts "move scan segment: reading $database"
 read_db $database
