@@ -68,6 +68,25 @@ bumps: floorplan
 grt-report:
 	$(ORFS) run NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/grt_report.tcl RUN_LOG_NAME_STEM=grt_report
 
+# Compare the flow's hold slack at global route with sign-off's on extracted
+# wires, endpoint by endpoint (SIGNOFF_OUT names the sign-off run)
+.PHONY: hold-gap
+hold-gap:
+	$(ORFS) run NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/flow/hold_gap.tcl RUN_LOG_NAME_STEM=hold_gap
+	tclsh flow/hold_gap_tables.tcl $(FLOW_BUILD)/reports/asap7/munia_me/$(FLOW_VARIANT)/hold_gap.tsv $(SIGNOFF_OUT)/timing \
+	  | tee $(FLOW_BUILD)/reports/asap7/munia_me/$(FLOW_VARIANT)/hold_gap.txt
+
+# Draw a database's cells by unit (PICTURE_STAGE and FLOW_VARIANT pick it)
+PICTURE_STAGE ?= 5_1_grt
+PICTURE       ?= build/pictures/$(FLOW_VARIANT)_$(PICTURE_STAGE).png
+
+.PHONY: picture
+picture:
+	mkdir -p $(dir $(PICTURE))
+	echo 'read_db $(RESULTS)/$(PICTURE_STAGE).odb; source flow/layout_boxes.tcl' > $(PICTURE:.png=.tcl)
+	LAYOUT_BOXES=$(PICTURE:.png=.boxes) openroad -exit -no_splash $(PICTURE:.png=.tcl)
+	$(PYTHON_EXE) flow/layout_image.py $(PICTURE:.png=.boxes) $(PICTURE) 700
+
 # Report power at SS, for the leakage of a database (FLOW_VARIANT picks it)
 .PHONY: leakage-ss
 leakage-ss:

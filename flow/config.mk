@@ -54,6 +54,7 @@ export CORE_AREA           = 2 2 203.152 162.922
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/read_buffer_region.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/pdn_check.tcl
 
@@ -80,10 +81,15 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_SDC_FILE         = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 15
+# Hold margins cover the measured gap between the flow's hold at global
+# route and sign-off's on extracted wires (doc/plan.rst, Hold repair). The
+# read-channel inputs get 15 ps more, to keep that much at sign-off.
+export HOLD_SLACK_MARGIN      = 12
+export INPUT_HOLD_MARGIN      = 35
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/hold_cells.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_finish.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

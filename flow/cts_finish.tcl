@@ -241,6 +241,7 @@ source $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_helper
+source [file join [file dirname [info script]] input_hold.tcl]
 
 # Legalize the repair and the SRAM clock buffers
 detailed_placement

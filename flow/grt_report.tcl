@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-  if {[string match hold* [$inst getName]] || [string match */hold* [$inst getName]]} {
+  if {[regexp {(^|/)(input_)?hold[0-9]+$} [$inst getName]]} {
     dict incr hold_cells [$master getName]
   }
 }

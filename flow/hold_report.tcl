@@ -75,7 +75,7 @@ if {$step ne "tables"} {
   set hold_buffers {}
   set masters {}
   foreach inst [$block getInsts] {
-    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] && [is_buffer [$inst getMaster]]} {
+    if {[regexp {(^|/)(input_)?hold[0-9]+$} [$inst getName]] && [is_buffer [$inst getMaster]]} {
       dict set hold_buffers [$inst getName] $inst
       dict incr masters [[$inst getMaster] getName]
     }
