@@ -13,7 +13,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
@@ -45,7 +45,7 @@ ECO_RESULTS    = $(FLOW_BUILD)/results/asap7/munia_me/eco
 ECO_PARASITICS ?= build/signoff/full/parasitics
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) \
 	FLOW_VARIANT=eco \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
