@@ -409,7 +409,7 @@ block buffers are placed MY, which turns their pins east toward the array and
 leaves their clock pins at the north end.
 
 The banks and edge stores form one row along the north edge, under the ``axi_``
-pins. The aligner reads all three banks in each cycle of a pass, so the banks
+address pins. The aligner reads all three banks in each cycle of a pass, so the banks
 stand side by side. The edge stores, which only the loader uses, are stacked in
 the column at the west end of the row, 1.08 um apart, so that the pins next to
 the gap can be reached from it (run r06 kept an M4 spacing violation next to
@@ -480,6 +480,16 @@ pin.
      - MY
      - 146
 
+The read buffer of the loader captures every AXI read beat in one of two
+128-bit slots, 265 flops of 96.6 um2 in all. These flops are held in a region
+against the north edge of the core, from 2 um east of the last bank to the
+east edge of the core (41.1 um), and the read-channel pins (``axi_r*``, 137)
+lie on the north edge over it. The region is deep enough that the flops fill
+a tenth of it (23.8 um), which leaves room for their select gates, the input
+buffers and the hold cells. The global placer diverged (GPL-0305) on a region
+a quarter full. In release 1.0 the flops lay 25 to 100 um below their pins,
+under the banks, and a hold cell on that wire cost 208.6 ps at SS (run r11).
+
 No cell row is placed within 2 um of a macro (``MACRO_ROWS_HALO_X`` and
 ``MACRO_ROWS_HALO_Y``). Beyond that halo, each macro has a soft placement
 blockage along its pin edge that keeps the global placer out and leaves room
@@ -499,7 +509,8 @@ pins (188) are on the north edge, ``cmd_`` and ``blk_`` (196) on the west and
 ``res_`` (162) on the east. The clocks, resets, scan ports and ``reg_`` (112)
 are on the south edge. The pin script puts ``clk`` on the M5 track nearest the
 middle of the south edge (x = 102.588 um), under the root of the tree, and
-holds every other port to its side by prefix. The pin placer chooses the rest,
+holds every other port to its side by prefix, with the read channel over the
+read buffer's region. The pin placer chooses the rest,
 on M5 on the north and south edges and on M4 on the west and east edges.
 
 Signals are routed on M2 to M7 and clock nets on M4 to M7. M1 carries only the
@@ -670,16 +681,110 @@ and judged on M5 in r11, 22 ps after.
 Hold repair
 -----------
 
-The flow repairs hold at the clock tree and again at global route, with a
-margin of 15 ps at SS and FF. The platform's pattern ``*xp*_ASAP7*`` in the
-list of unused cells also bars the kit's hold delay cells (``HB1xp67`` to
-``HB4xp67``). The flow therefore replaces that pattern by the names it
-matches, less the delay cells, before each repair. With the delay cells and
-the early SRAM clock, the hold buffers at global route fell from 8,036
-``BUFx2`` to 4,660 ``HB4xp67`` (run r10). Scan links from one flop's output
-to the next flop's scan input take 3,964 of them, and 3,921 serve endpoints
-that hold at 0 ps without them and are there for the margin. ``make
-hold-report`` gives the breakdown by endpoint class, unit, mode and corner.
+The flow repairs hold after the clock tree and again at global route. The
+platform's pattern ``*xp*_ASAP7*`` in the list of unused cells also bars the
+kit's hold delay cells (``HB1xp67`` to ``HB4xp67``). The flow therefore
+replaces that pattern by the names it matches, less the delay cells, before
+each repair. With the delay cells and the early SRAM clock, the hold buffers
+at global route fell from 8,036 ``BUFx2`` to 4,660 ``HB4xp67`` (run r10).
+``make hold-report`` gives the breakdown by endpoint class, unit, mode and
+corner.
+
+Scan order
+~~~~~~~~~~
+
+In release 1.0 scan links from one flop's output to the next flop's scan
+input took 3,964 of the 4,660 hold cells. The chains were stitched at global
+placement by position, before the tree existed, and 5,833 of the 11,090
+links joined flops under different leaf buffers or cloned clock gates, so
+each such link carried the skew between two leaves into its hold check. The
+chains are therefore stitched a second time once the tree is built
+(``flow/scan_restitch.tcl``). Flops that share a leaf net are consecutive,
+and a chain crosses from one leaf group to the next once a group, except
+where a group is cut between two chains. The groups are dealt out to 16
+chains of 694 or 695 flops, the ``cfg_clk`` flops stay one run behind the
+lockup latch at the start of their chain, and no chain ends on a
+synchronizer's first stage. On release 1.0's placement, 1,139 links still
+cross leaf groups, the fewest that the 1,155 group pieces allow.
+
+Margins
+~~~~~~~
+
+The margins come from the gap between the flow's hold slack at global route
+and sign-off's on extracted wires for the same endpoint (``make hold-gap``).
+On the databases of run r12, for the 23,679 endpoints that both time, with
+sign-off's worst of ``func`` and ``shift`` (ps, positive where the flow was
+optimistic):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12
+
+   * - Endpoints
+     - Count
+     - Median
+     - 99.9%
+     - Largest
+   * - All, at FF
+     - 23,679
+     - +1.3
+     - +14.3
+     - +26.3
+   * - Flow slack below 20 ps at FF
+     - 3,691
+     -
+     -
+     - +11.5
+   * - Sign-off slack below 30 ps at FF, fed by a register
+     - 8,622
+     -
+     -
+     - +13.7
+   * - Sign-off slack below 30 ps at FF, fed by an input port
+     - 174
+     -
+     -
+     - +19.0
+   * - All, at SS
+     - 23,679
+     - +3.0
+     - +26.1
+     - +60.7
+   * - Sign-off slack below 30 ps at SS
+     - 26
+     - +17.1
+     -
+     - +28.8
+
+The repair leaves its endpoints at or just above the margin, so the gap that
+matters is that of the endpoints with a small flow slack. At FF it peaks at
+11.5 ps there, and ``HOLD_SLACK_MARGIN`` is 12 ps. At SS the gap reaches
+28.8 ps, but after the FF repair no endpoint had less than 29.9 ps of SS hold
+slack in the flow, so SS needs no margin of its own. The repair takes one
+margin for every corner, and a margin of 30 ps would have raised 8,270
+endpoints at FF. The timing ECO repairs whatever still misses on sign-off's
+parasitics.
+
+The input ports showed the largest gaps, up to 19.0 ps at FF. Their budgets
+count from the register nearest the mean clock arrival, which the flow had
+chosen on placement wires at the clock tree. The global-route hook now reads
+the constraints again on global-route wires.
+
+Read channel
+~~~~~~~~~~~~
+
+The AXI read data has 550 ps of the cycle before it reaches the block and no
+minimum delay, so its capture flops need both a long setup window and a
+hold repair at FF. In release 1.0 the general repair gave a read-data input
+one ``HB4xp67``, whose 208.6 ps at SS left +5.8 ps of setup, and its thinnest
+hold at FF was +5.3 ps. The read buffer's flops now sit against the north
+edge under their pins (see `Floorplan`_). After each repair, the flow strips
+the hold cells of every read-channel input and adds the least delay that
+meets ``INPUT_HOLD_MARGIN`` at every corner, in steps of ``HB1xp67``,
+``HB2xp67``, ``HB3xp67`` and ``HB4xp67``, then a second cell in series
+(``flow/input_hold.tcl``). The margin is 35 ps, which is the 15 ps that the
+read channel should keep at sign-off plus the 19.0 ps of the largest
+input-port gap, rounded up.
 
 ECO stages
 ----------

@@ -15,7 +15,7 @@ if {$step ni {func shift tables}} {
 set modes {func shift}
 set corners {slow fast}
 set corner_names {slow SS fast FF}
-set margin 15.0
+set margin [expr {double($::env(HOLD_SLACK_MARGIN))}]
 set classes {"SRAM input" "scan link" "scan input port" "lockup latch" "clock-domain crossing"
   "register data" "clock gate enable" "output port"}
 file mkdir $::env(REPORTS_DIR)

@@ -251,6 +251,33 @@ the fix.
      - 0
      - 0
      - 15,755
+   * - r13-a
+     - 2a9d58d and the scan restitch
+     - global route on r12's placement, chains on the tree's leaves
+     - +20.9
+     - 0
+     - +15.0
+     - 0
+     -
+     - 15,438
+   * - r13-b
+     - e69d217
+     - global route; scan order, read buffer region, 12 ps margin
+     - +0.4
+     - 0
+     - +12.1
+     - 0
+     -
+     - 15,461
+   * - r13-c
+     - e69d217, 15 ps margin
+     - global route; 529 hold cells more than r13-b
+     - +0.8
+     - 0
+     - +15.0
+     - 0
+     -
+     - 15,516
 
 Records:
 
@@ -275,3 +302,6 @@ Records:
   paths.
 * `r12_release.rst`: release 1.0, the clean rebuild with both ECOs, the
   recovery's before-and-after figures and the hand-off views.
+* `r13_hold_recovery_grt.rst`: the scan chains on the clock tree's leaves,
+  the hold margins from the measured gap and the read buffer at the north
+  edge, judged at global route.
