@@ -132,7 +132,10 @@ Scan
 ----
 
 The block has 16 chains of SDFH flops, from ``scan_in[n]`` to
-``scan_out[n]``, matched to the ports by position from left to right. In
+``scan_out[n]``, matched to the ports by position from left to right. The
+chains are stitched after the clock tree is built, so that flops under one
+leaf buffer or clock gate follow each other, and the order can change from
+one run to the next. In
 ``func`` mode ``scan_en`` is low. In ``shift`` mode it is high and the tester
 drives both clocks in phase at 100 MHz. The clock gates are ICG cells with SE
 on ``scan_en``, and all registers are clocked during shift.

@@ -54,7 +54,6 @@ export CORE_AREA           = 2 2 203.152 162.922
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/read_buffer_region.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/pdn_check.tcl
 

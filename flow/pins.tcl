@@ -13,16 +13,5 @@ place_pin -pin_name clk -layer M5 -location [list $centre 0] -pin_size {0.024 0.
 # Keep every other pin to its side, by prefix
 set_io_pin_constraint -region left:* -pin_names [get_ports {cmd_* blk_*}]
 set_io_pin_constraint -region right:* -pin_names [get_ports res_*]
-set_io_pin_constraint -region top:* -pin_names [get_ports axi_ar*]
+set_io_pin_constraint -region top:* -pin_names [get_ports axi_*]
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {cfg_clk rst_n cfg_rst_n reg_* scan_*}]
-
-# Put the read channel over the read buffer's region, so that every read-data
-# pin reaches its capture flops in a few microns
-set region [$block findRegion read_buffer]
-if {$region eq "NULL"} {
-  error "Pin placement: no read_buffer region"
-}
-set region_box [lindex [$region getBoundaries] 0]
-set read_left [expr {[$region_box xMin] / double($dbu)}]
-set read_right [expr {[$region_box xMax] / double($dbu)}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $read_left $read_right] -pin_names [get_ports axi_r*]
