@@ -9,13 +9,6 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
 
-# Estimate every net on placement first, then read the extracted
-# parasitics over it. Nets that the repair adds or changes are then estimated
-# from their pins. With the extracted parasitics alone they fell back to wire
-# load models (EST-0027), and in r14 a buffer that repair_design added drove
-# 24.3 fF against its 23.0 fF limit once routed.
-estimate_parasitics -placement
-
 # Time with the extracted parasitics of the sign-off run, one file a corner
 set parasitics $::env(ECO_PARASITICS)
 foreach {corner names} {slow {SS WC slow} fast {FF BC fast}} {
