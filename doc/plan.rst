@@ -409,7 +409,7 @@ block buffers are placed MY, which turns their pins east toward the array and
 leaves their clock pins at the north end.
 
 The banks and edge stores form one row along the north edge, under the ``axi_``
-address pins. The aligner reads all three banks in each cycle of a pass, so the banks
+pins. The aligner reads all three banks in each cycle of a pass, so the banks
 stand side by side. The edge stores, which only the loader uses, are stacked in
 the column at the west end of the row, 1.08 um apart, so that the pins next to
 the gap can be reached from it (run r06 kept an M4 spacing violation next to
@@ -480,16 +480,6 @@ pin.
      - MY
      - 146
 
-The read buffer of the loader captures every AXI read beat in one of two
-128-bit slots, 265 flops of 96.6 um2 in all. These flops are held in a region
-against the north edge of the core, from 2 um east of the last bank to the
-east edge of the core (41.1 um), and the read-channel pins (``axi_r*``, 137)
-lie on the north edge over it. The region is deep enough that the flops fill
-a tenth of it (23.8 um), which leaves room for their select gates, the input
-buffers and the hold cells. The global placer diverged (GPL-0305) on a region
-a quarter full. In release 1.0 the flops lay 25 to 100 um below their pins,
-under the banks, and a hold cell on that wire cost 208.6 ps at SS (run r11).
-
 No cell row is placed within 2 um of a macro (``MACRO_ROWS_HALO_X`` and
 ``MACRO_ROWS_HALO_Y``). Beyond that halo, each macro has a soft placement
 blockage along its pin edge that keeps the global placer out and leaves room
@@ -509,8 +499,7 @@ pins (188) are on the north edge, ``cmd_`` and ``blk_`` (196) on the west and
 ``res_`` (162) on the east. The clocks, resets, scan ports and ``reg_`` (112)
 are on the south edge. The pin script puts ``clk`` on the M5 track nearest the
 middle of the south edge (x = 102.588 um), under the root of the tree, and
-holds every other port to its side by prefix, with the read channel over the
-read buffer's region. The pin placer chooses the rest,
+holds every other port to its side by prefix. The pin placer chooses the rest,
 on M5 on the north and south edges and on M4 on the west and east edges.
 
 Signals are routed on M2 to M7 and clock nets on M4 to M7. M1 carries only the
@@ -777,14 +766,19 @@ The AXI read data has 550 ps of the cycle before it reaches the block and no
 minimum delay, so its capture flops need both a long setup window and a
 hold repair at FF. In release 1.0 the general repair gave a read-data input
 one ``HB4xp67``, whose 208.6 ps at SS left +5.8 ps of setup, and its thinnest
-hold at FF was +5.3 ps. The read buffer's flops now sit against the north
-edge under their pins (see `Floorplan`_). After each repair, the flow strips
-the hold cells of every read-channel input and adds the least delay that
-meets ``INPUT_HOLD_MARGIN`` at every corner, in steps of ``HB1xp67``,
-``HB2xp67``, ``HB3xp67`` and ``HB4xp67``, then a second cell in series
+hold at FF was +5.3 ps. After each repair, the flow now strips the hold cells
+of every read-channel input and adds the least delay that meets
+``INPUT_HOLD_MARGIN`` at every corner, in steps of ``HB1xp67``, ``HB2xp67``,
+``HB3xp67`` and ``HB4xp67``, then a second cell in series
 (``flow/input_hold.tcl``). The margin is 35 ps, which is the 15 ps that the
 read channel should keep at sign-off plus the 19.0 ps of the largest
 input-port gap, rounded up.
+
+The read buffer's flops lie 25 to 100 um below their pins, under the banks.
+A placement region against the north edge east of the banks, with the
+read-channel pins over it, put them within a few microns of their pins (run
+r13-b), but the loader followed them east and the block came out with 7% more
+wire and 0.33 mW more power at TT (run r14), so the region is not used.
 
 ECO stages
 ----------

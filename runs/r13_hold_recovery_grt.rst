@@ -179,6 +179,43 @@ hold repair:
   check on the routed database decides it.
 * The bank read-data nets grew by 2,359 um of half-perimeter.
 
-Not tried: ordering the crossing links of each chain from a later leaf to an
-earlier one, which would cut more of the 422 scan-link cells, and a region
-at the north-west corner beside the edge stores.
+Crossing order
+--------------
+
+r13-d tried, after r14 had started, an order of the leaf groups inside each
+chain that weighs each crossing's hold loss against its wire, from r13-b's
+placement at 4 threads. The loss of a crossing is the capturing leaf's late
+arrival less the launching leaf's early arrival, beyond the hold that a link
+inside one leaf group keeps, and each picosecond over costs as much as 1 um
+of wire. Ordering purely from later to earlier leaves was not tried, because
+about half of the crossings of a chain must go the other way where the order
+cannot be monotone. At global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - r13-b
+     - r13-d
+   * - Hold cells, on scan links
+     - 1,328, 422
+     - 1,277, 346
+   * - Placed cells, cell area (um2)
+     - 60,504, 9,208.9
+     - 60,452, 9,203.1
+   * - Setup WNS, hold WNS (ps)
+     - +0.4, +12.1
+     - +0.4, +12.1
+   * - Scan wire, flop to flop and to the ports (um)
+     - 24,615 and 889
+     - 25,140 and 1,233
+   * - Skew at SS (own check, ps)
+     - 80.4
+     - 80.6
+
+It saved 51 hold cells for 3.4% more scan wire. The two arrival medians that
+set its allowance were measured on r13-b and would drift with the tree, so
+the change was not committed. It stays the lead for the scan-link cells that
+remain. A region at the north-west corner, beside the edge stores, was not
+tried.

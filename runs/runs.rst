@@ -278,6 +278,15 @@ the fix.
      - 0
      -
      - 15,516
+   * - r14 ECO
+     - b49b015
+     - r13-b to GDS; SIGNOFF FAIL on electrical alone, 0.33 mW over r12
+     - +14
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 15,461
 
 Records:
 
@@ -305,3 +314,5 @@ Records:
 * `r13_hold_recovery_grt.rst`: the scan chains on the clock tree's leaves,
   the hold margins from the measured gap and the read buffer at the north
   edge, judged at global route.
+* `r14_read_buffer_region.rst`: r13-b to GDS, the electrical miss of its
+  timing ECO, and the power that the read buffer region cost.
