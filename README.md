@@ -7,7 +7,20 @@ tile edges and a weighted vector cost, and returns the best vector and SAD of
 the block and of its four 8x8 quarters. It is one flat ASAP7 block of 63,395
 placed cells and seven SRAMs at 1.0 GHz, built with 8 candidate columns.
 
-This is release 1.0, built by run r12 from commit 6ffec0a.
+This is release 1.0, built by run r12 from commit 6ffec0a. The flow on main
+has moved on toward release 1.1 (see Status), and the figures below are
+release 1.0's.
+
+## Releases
+
+| Release | Commit | Run | Setup SS / hold FF, closed | TT power, closed / recovered | TT leakage, closed / recovered | Placed cells | Hold cells |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| 1.0 | 6ffec0a | r12 | +5.8 / +5.3 ps | 64.04 / 62.93 mW | 1.067 / 0.920 mW | 63,395 | 4,661 |
+| 1.1 | not released | r15 not finished | | | | | |
+
+A released commit rebuilds from its own files, for example
+`git checkout 6ffec0a && make signoff` from a clean checkout with an empty
+build folder.
 
 ![Cells of the recovered database by unit, run r12](runs/r12_layout.png)
 
@@ -57,33 +70,42 @@ the goal stays on that run.
 
 ## Status
 
-`signoff run` gives **SIGNOFF PASS** on both databases of r12:
-`signoff/munia_me.toml` on the closed block and
-`signoff/munia_me_recovery.toml` on the recovered block, and again with
-`--release` on each once the run's figures were recorded in `runs/signoff.csv`.
-`signoff/pending` holds no row. The own checks (four-state simulation, clock
-tree, Vt mix, scan chains with a shift simulation, floorplan and utilization)
-pass on both databases, and `make check-views` passes on the hand-off views.
+Release 1.0 (commit 6ffec0a, run r12) gives **SIGNOFF PASS** on both
+databases: `signoff/munia_me.toml` on the closed block and
+`signoff/munia_me_recovery.toml` on the recovered block, each again with
+`--release` once the run's figures were recorded in `runs/signoff.csv`. Its
+own checks and `make check-views` passed.
 
-Closed: the specification (`doc/`), the reference model, the RTL at 8 columns
-(frozen at commit 066fc08), the testbench with its twelve runs, constraints
-for the `func` and `shift` modes, the flow from synthesis to GDS, the timing
-ECO, the Vt recovery ECO with its own sign-off configuration, the hand-off
-views, and the integration notes (`doc/integration.rst`). Run records are in
-`runs/`.
+Main, the work toward release 1.1, changes the hold repair and nothing else:
+
+* The scan chains are stitched again on the built clock tree, so that flops
+  under one leaf buffer or clock gate follow each other. At global route on
+  release 1.0's placement the scan-link hold cells fell from 3,964 to 747
+  (r13-a).
+* The hold margin is 12 ps, from the measured gap between the flow's hold at
+  global route and sign-off's (`make hold-gap`, *Munia-ME design plan*, Hold
+  repair).
+* Each AXI read-channel input gets the least hold delay that meets 35 ps, in
+  place of one `HB4xp67`.
+
+The read buffer region of r13-b was taken to GDS in r14 and dropped. Its
+closed block had 1,328 hold cells against 4,661 and 60,508 placed cells
+against 63,395, but 0.33 mW more TT power than release 1.0, and sign-off's
+electrical check failed on a buffer that the timing ECO added (runs r13 and
+r14).
 
 Open:
 
-* Setup at SS is +5.8 ps on the closed block. The five worst endpoints are
-  AXI read data into the loader's read buffer, behind an `HB4xp67` hold cell
-  that costs 208.6 ps at SS (run record r11).
-* Hold at FF is +5.3 ps on the closed block and +9.8 ps after recovery, on the
-  same AXI read-data inputs.
-* Scan links take 3,964 of the 4,660 hold buffers, and 3,921 of them are
-  there for the flow's 15 ps margin only. Chains ordered within the clock
-  tree's leaf groups and a smaller margin at FF were not tried (run r10).
+* Main's flow is not signed off. Run r15, `make signoff` from a clean
+  checkout of commit 92e3ab6, was started and had not finished. The release
+  1.1 table row, the recovery configuration's leakage goal (still release
+  1.0's 1.0674 mW), the integration notes' figures and `runs/signoff.csv`
+  wait for it.
+* The timing ECO times the nets that it adds on wire load models (EST-0027),
+  which let one buffer past its capacitance limit in r14. Estimating the nets
+  on placement first stopped `repair_design` with EST-0104.
 * The SRAMs' leakage (0.90 mW) is most of the block's leakage, so the
-  recovery saved 14% of it although 95% of the cells are RVT.
+  recovery saved 14% of it in release 1.0 although 95% of the cells are RVT.
 * The DRC deck runs on 72 of the die's 357 windows, as the sign-off command
   chooses. ASAP7 has no antenna rules. The block is flat, so flat timing
   across a hierarchy does not apply.
@@ -101,8 +123,8 @@ The test command, which CI runs, is:
 It runs the function checks (`signoff run signoff/munia_me.toml --only
 lock,design,bench,mutants,coverage`) beside the flow through placement, the
 floorplan check and `signoff run --early` on the placed database. From a clean
-checkout, with an empty home folder, it took 14.2 minutes on this machine at
-commit ebaae40, run at low priority beside the release run.
+checkout, with an empty home folder, it took 12.2 minutes on this machine at
+commit b49b015, run at low priority beside a flow run.
 
 The release is rebuilt from a clean checkout with an empty build folder by:
 
@@ -124,6 +146,8 @@ Other targets:
 | `make check-floorplan` | floorplan, pin, macro and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make grt-report`, `make hold-report` | cells, slack and clock arrivals at global route, and the hold buffers by endpoint class, unit, mode and corner |
+| `make hold-gap` | the flow's hold slack at global route against a sign-off run's (`SIGNOFF_OUT`), endpoint by endpoint |
+| `make picture` | the cells of a database by unit (`PICTURE_STAGE`, `FLOW_VARIANT`) |
 | `make xcheck` | four-state Icarus run: no unknown control output after reset |
 | `make check-scan` | chain balance and a shift simulation through every chain |
 | `make check-vt-mix`, `make check-clock-tree` | Vt shares, and insertion delay and skew at SS |
