@@ -16,7 +16,7 @@ release 1.0's.
 | Release | Commit | Run | Setup SS / hold FF, closed | TT power, closed / recovered | TT leakage, closed / recovered | Placed cells | Hold cells |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | 6ffec0a | r12 | +5.8 / +5.3 ps | 64.04 / 62.93 mW | 1.067 / 0.920 mW | 63,395 | 4,661 |
-| 1.1 | not released | r15 not finished | | | | | |
+| 1.1 | not released | r15 failed electrical | | | | | |
 
 A released commit rebuilds from its own files, for example
 `git checkout 6ffec0a && make signoff` from a clean checkout with an empty
@@ -97,7 +97,14 @@ r14).
 Open:
 
 * Main's flow is not signed off. Run r15, `make signoff` from a clean
-  checkout of commit 92e3ab6, was started and had not finished. The release
+  checkout of commit 92e3ab6, reached the sign-off of the closed block before
+  the session stopped. It gave `SIGNOFF FAIL` with 28 checks passed and
+  electrical failed: 11 clock gate SE pins on the `scan_en` net in
+  `u_sad_array.column_unit[3]` at 379 ps of slew at SS, against 320 ps.
+  The cause was not looked into. On that block setup at SS was +36.2 ps
+  (release 1.0 +5.8), hold at FF +5.3 ps, TT power 63.90 mW (64.04), TT
+  leakage 1.067 mW, 59,874 placed cells (63,395) and 1,137 hold cells
+  (4,661). No record of r15 is committed yet. The release
   1.1 table row, the recovery configuration's leakage goal (still release
   1.0's 1.0674 mW), the integration notes' figures and `runs/signoff.csv`
   wait for it.
