@@ -53,6 +53,13 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Bar the cells that the flow's stages bar. load_design applies no dont-use
+# list, so without this the repair below took the kit's delay cells as
+# buffers: r15 split a scan-enable net with an HB1xp67, whose new wire then
+# had 379 ps of slew at SS in sign-off, and r14's ECO buffer drove 24.3 fF
+# against a 23.0 fF limit. The hold cells are freed again after it.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Repair slew and capacitance on these wires first. Before routing, the flow's
 # wire estimates let a few high-fanout nets through that the extracted wires
 # put over the slew limit (r08: 35 pins of two nets in the command queue at
