@@ -287,6 +287,26 @@ the fix.
      - 0
      - 0
      - 15,461
+   * - r15 ECO
+     - 92e3ab6
+     - release 1.0's placement with r13's hold repair; SIGNOFF FAIL on
+       electrical alone (the ECO's delay-cell buffer)
+     - +36
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 15,393
+   * - r15-b ECO
+     - 0799f4f
+     - r15's routed block with the corrected ECO; electrical and slack
+       passed, nothing else run
+     - +37
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 15,393
 
 Records:
 
@@ -316,3 +336,5 @@ Records:
   edge, judged at global route.
 * `r14_read_buffer_region.rst`: r13-b to GDS, the electrical miss of its
   timing ECO, and the power that the read buffer region cost.
+* `r15_hold_repair_closed.rst`: r13's hold repair on release 1.0's
+  placement to GDS, and the delay cells that the timing ECO took as buffers.
