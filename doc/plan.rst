@@ -790,7 +790,13 @@ rebuilds every database they start from.
 The timing ECO (``flow/eco.tcl``, ``make eco``) reads the routed database with
 the extracted parasitics of a sign-off run, one file a corner. It repairs slew
 and capacitance, then hold where it misses, and routes the changed nets
-again. It writes the variant ``eco``.
+again. It writes the variant ``eco``. The slew repair chooses among the
+cells that the flow's stages allow, and the hold repair among those and the
+kit's delay cells: loading the database applies no dont-use list, and
+without one the slew repair took ``HB1xp67`` delay cells as buffers, whose
+new wires broke the slew and capacitance limits in sign-off (runs r14 and
+r15). The nets that it adds are timed on wire load models (EST-0027), so a
+new wire's load is not counted when the buffer is chosen.
 
 The recovery ECO (``eco/recovery.tcl``, ``make recovery``) raises cells of the
 ``eco`` database to a higher threshold (SLVT to LVT, LVT to RVT) on the
