@@ -307,6 +307,16 @@ the fix.
      - 0
      - 0
      - 15,393
+   * - r16 ECO
+     - 0799f4f
+     - release 1.1: r15-b's flow from a clean checkout; SIGNOFF PASS on
+       both databases with ``--record`` and ``--release``
+     - +37
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 15,393
 
 Records:
 
@@ -338,3 +348,5 @@ Records:
   timing ECO, and the power that the read buffer region cost.
 * `r15_hold_repair_closed.rst`: r13's hold repair on release 1.0's
   placement to GDS, and the delay cells that the timing ECO took as buffers.
+* `r16_release.rst`: release 1.1, the clean rebuild with the corrected ECO,
+  and its figures against release 1.0.
