@@ -8,8 +8,7 @@ the one file that changed (``flow/eco.tcl``). Its flow is release 1.0's with
 the hold repair of r13: the scan chains stitched again on the clock tree's
 leaves, a 12 ps hold margin, and each AXI read-channel input's hold delay
 sized to its need. The read buffer region of r14 is not in it. The run
-reached the sign-off of the recovered block, and was stopped there when the
-session ended.
+reached the sign-off of the recovered block, and was stopped there.
 
 .. image:: r15_layout.png
 
