@@ -1,17 +1,37 @@
-# Pin placement
+# Fixed pins
 
+# Place every signal pin from the pin file, so that no pin moves between runs
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_left [expr {[$die xMin] / double($dbu)}]
-set die_right [expr {[$die xMax] / double($dbu)}]
+set tech [[ord::get_db] getTech]
+set pin_file [file join [file dirname [info script]] pins_1_1.txt]
+set in [open $pin_file]
+set placed 0
+foreach line [split [read $in] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name layer_name x_min y_min x_max y_max
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "Pins: $name of $pin_file is not a port of the design"
+  }
+  if {[llength [$bterm getBPins]] != 0} {
+    error "Pins: $name is placed twice"
+  }
+  set layer [$tech findLayer $layer_name]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
+    [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]
+  $bpin setPlacementStatus FIRM
+  incr placed
+}
+close $in
 
-# Put the core clock at the south centre, under the root of its tree
-set centre [expr {round(($die_left + $die_right) / 2 / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name clk -layer M5 -location [list $centre 0] -pin_size {0.024 0.168} -force_to_die_boundary
-
-# Keep every other pin to its side, by prefix
-set_io_pin_constraint -region left:* -pin_names [get_ports {cmd_* blk_*}]
-set_io_pin_constraint -region right:* -pin_names [get_ports res_*]
-set_io_pin_constraint -region top:* -pin_names [get_ports axi_*]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {cfg_clk rst_n cfg_rst_n reg_* scan_*}]
+# Check that every signal port has its pin
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "Pins: [$bterm getName] has no pin in $pin_file"
+  }
+}
+puts "Pins: placed $placed pins from $pin_file"

@@ -6,6 +6,22 @@ set chain_count 16
 
 source [file join [file dirname [info script]] scan_common.tcl]
 
+# Place the cells without pins first where the flow skipped that step
+# because every pin is fixed. The chains are ordered by place, so unplaced
+# flops would give random scan nets.
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  puts "Scan: $unplaced scan flops are unplaced, placing the cells without pins"
+  global_placement -skip_io -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
 # Cut a set of flops into groups of equal size, across the longer side first
 proc split_groups {flops count} {
   if {$count == 1} {
