@@ -21,6 +21,7 @@
     "rtl/reg_bridge.sv",
     "rtl/reset_sync.sv",
     "rtl/result_formatter.sv",
+    "rtl/revision_bit.sv",
     "rtl/row_assembler.sv",
     "rtl/sad_array.sv",
     "rtl/sad_column.sv",

@@ -29,3 +29,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Scan: $moved scan flops on scan_en, $plain other flops"
+
+# Free the revision bits for the spare step
+source [file join [file dirname [info script]] revision.tcl]

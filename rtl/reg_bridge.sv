@@ -21,7 +21,21 @@ module reg_bridge #(
   input  logic [31:0] core_rdata
 );
 
-  localparam logic [31:0] IDENTITY = {16'h4D45, 8'h01, 8'(COLUMNS)};
+  localparam logic [7:0] REVISION = 8'h01;
+
+  logic [7:0]  revision;
+  logic [31:0] identity;
+
+  // hold each revision bit on a net of its own
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    revision_bit #(
+      .VALUE (REVISION[bit_index])
+    ) u_bit (
+      .value (revision[bit_index])
+    );
+  end
+
+  assign identity = {16'h4D45, revision, 8'(COLUMNS)};
 
   typedef enum logic [1:0] {
     IDLE,
@@ -103,7 +117,7 @@ module reg_bridge #(
   // take the read data once the acknowledge is synchronized
   always_ff @(posedge cfg_clk) begin
     if (state == TAKEN && held_addr == 8'h00) begin
-      reg_rdata <= IDENTITY;
+      reg_rdata <= identity;
     end else if (state == CORE && acknowledge_sync) begin
       reg_rdata <= core_read_data;
     end

@@ -6,6 +6,7 @@ root=${XCHECK_ROOT:-.}
 out=${XCHECK_BUILD:-build/checks/xcheck}
 here=$(cd "$(dirname "$0")" && pwd)
 icg_model=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+tie_model=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 fail() {
   echo "xcheck: $*"
@@ -18,13 +19,14 @@ command -v iverilog >/dev/null || fail "iverilog is not on PATH"
 command -v vvp >/dev/null || fail "vvp is not on PATH"
 command -v python3 >/dev/null || fail "python3 is not on PATH"
 [ -f "$icg_model" ] || fail "no ASAP7 sequential cell model at $icg_model (is FLOW_HOME set?)"
+[ -f "$tie_model" ] || fail "no ASAP7 tie cell model at $tie_model (is FLOW_HOME set?)"
 [ -f "$root/design.json" ] || fail "no design.json in $root"
 mkdir -p "$out"
 
 # list the RTL from design.json, then the SRAM models
 sources=$(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$root/design.json") \
   || fail "cannot read the file list from $root/design.json"
-files=("$icg_model")
+files=("$icg_model" "$tie_model")
 while read -r source; do
   files+=("$root/$source")
 done <<< "$sources"
