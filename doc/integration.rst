@@ -28,11 +28,15 @@ M9) over its whole outline, and you reach the block only at its pins.
 Pins
 ----
 
-Each port group is on the edge that faces the unit it connects to. The pin
-script puts ``clk`` on the M5 track nearest the middle of the south edge,
-under the root of the clock tree. The pin placer chooses the other positions
-along their edges, and these can move from one run to the next, so take them
-from the abstract of the database you receive.
+Each port group is on the edge that faces the unit it connects to, and
+``clk`` is on the M5 track nearest the middle of the south edge, under the
+root of the clock tree. The pins are fixed from release 1.2 on. Every pin
+keeps the layer, shape and position that the pin placer gave it in release
+1.1, so you can route to a block of release 1.1 or later without a new
+abstract. The pin file ``flow/pins_1_1.txt`` lists them in um, one line a
+port, and the floorplan places them from it. The closed block's sign-off
+holds its ports, pins, pin order and outline to release 1.1's die in
+``flow/die_1_1.def``, which the same script wrote.
 
 =========================================  ==============  =====  ================
 Ports                                      Edge            Layer  Pins
@@ -210,6 +214,8 @@ File                                           Contents
 ``munia_me.v``                                 netlist, without the cells that have no signal pin (taps and fillers)
 ``munia_me_SS.spef``, ``munia_me_FF.spef``     extracted parasitics of the sign-off run
 ``munia_me_<mode>_<corner>.sdc``               stand-alone constraints of each mode at SS and at FF
+``munia_me_spares.txt``                        spare cells: instance, master, lower-left corner in um, orientation
+``munia_me_revision.txt``                      revision tie cells: bit, instance, master, place, orientation, the net each drives
 =============================================  ======================================================================
 
 Each Liberty model is written with only its corner's libraries loaded,

@@ -54,12 +54,18 @@ export CORE_AREA           = 2 2 203.152 162.922
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
+# Pins stay at release 1.1's places, from the pin file. With every pin
+# placed, the flow skips the pin placer and its first global placement.
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/pdn_check.tcl
 
 # Placement
-export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Spare cells and the revision tie pairs go in after global placement, and
+# the detailed placement legalizes them (doc/plan.rst, Spare cells).
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/spares.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

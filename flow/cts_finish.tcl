@@ -3,6 +3,18 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Hold the spare flops now that the tree is built
+# The tree builder stops on a dont_touch flop (ODB-0370), so the spare step
+# after global placement leaves them free until here.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "SDFHx1_ASAP7_75t_R"} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "Clock tree: $spare_flops spare flops set dont_touch"
+
 proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -94,8 +106,11 @@ global_connect
 # Delay the clock gates whose registers arrive early
 # Arrivals are judged on the platform's clock wire estimate, which the routed
 # tree follows more closely than M5's. A gate whose registers arrive more
-# than 60 ps before the latest register gets a BUFx2 ahead of it, at most
-# three times.
+# than 60 ps before the late registers gets a BUFx2 ahead of it, at most
+# three times. The late registers are the 99th percentile of the arrivals,
+# not the latest one, because the estimate puts a few far registers 20 ps
+# after the rest, and gates delayed to them became the latest registers at
+# global route (release 1.2, 12 ps more skew).
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
@@ -103,13 +118,18 @@ set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delay_count 0
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
-  set latest 0.0
+  set arrivals {}
   foreach pin $clock_pins {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival > $latest} {
-      set latest $arrival
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
     }
   }
+  if {[llength $arrivals] == 0} {
+    error "Clock tree: no register arrival on clk"
+  }
+  set arrivals [lsort -real -decreasing $arrivals]
+  set latest [lindex $arrivals [expr {[llength $arrivals] / 100}]]
   set early_gates {}
   foreach gate [get_cells -hierarchical -filter "ref_name == ICGx4_ASAP7_75t_L"] {
     set total 0.0
@@ -126,7 +146,8 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend early_gates $gate
     }
   }
-  puts [format "Clock tree: round %d, latest register at %.1f ps, %d early clock gates" $round $latest [llength $early_gates]]
+  puts [format "Clock tree: round %d, late registers at %.1f ps, latest at %.1f ps, %d early clock gates" \
+    $round $latest [lindex $arrivals 0] [llength $early_gates]]
   if {[llength $early_gates] == 0} {
     break
   }

@@ -67,11 +67,12 @@ estimate_parasitics $parasitics
 
 # Add delay at each pin in the smallest steps until hold meets the margin.
 # Every round steps each short input once, so the wires are estimated once a
-# round.
+# round. Twelve rounds reach three cells in series, since some inputs need
+# more than two HB4xp67 (release 1.2 at the tree, 5 inputs after eight).
 set hold_master [[ord::get_db] findMaster [lindex $ladder 0]]
 set last_cell [dict create]
 set added 0
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 12} {incr round} {
   set short {}
   foreach port $ports {
     if {[worst_path_slack $port min] < $margin} {
@@ -131,5 +132,5 @@ dict for {master count} $masters {
 puts [format "Input hold: worst hold %.1f ps against a margin of %.1f ps, worst setup %.1f ps" \
   $worst_hold $margin $worst_setup]
 if {$worst_hold < $margin} {
-  error "Input hold: the read channel is still short of the margin after eight rounds"
+  error "Input hold: the read channel is still short of the margin after twelve rounds"
 }

@@ -202,19 +202,40 @@ proc prune_nets {names} {
   return [list $buffers $nets]
 }
 
+# Collect the scan flops, leaving out the spare flops
+# A spare flop is an SDFHx1_ASAP7_75t_R whose name begins with spare_. It has
+# its clock and scan pins tied and belongs to no chain. Any other flop with a
+# tied clock still stops the stitching below.
+set scan_flops {}
+set spare_count 0
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {![string match SDFH* $cell]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]] && $cell eq "SDFHx1_ASAP7_75t_R"} {
+    incr spare_count
+    continue
+  }
+  lappend scan_flops $inst
+}
+puts "Scan: $spare_count spare flops left out of the chains"
+
 # Group the scan flops by the clock net on their CLK pin
 set leaves {}
 set leaf_domains {}
 set leaf_parents {}
-set scan_flops [lmap inst [$block getInsts] {
-  expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 foreach inst $scan_flops {
   set leaf [[$inst findITerm CLK] getNet]
+  if {$leaf eq "NULL"} {
+    error "Scan: [$inst getName] has no clock"
+  }
   set name [$leaf getName]
   if {![dict exists $leaf_domains $name]} {
     set domain [clock_source $leaf]
     if {$domain ni {clk cfg_clk}} {
-      error "Scan: $name is clocked from '$domain', neither clk nor cfg_clk"
+      set origin [expr {$domain eq "" ? "no clock port" : "'$domain'"}]
+      error "Scan: [$inst getName] is clocked through $name from $origin, neither clk nor cfg_clk"
     }
     dict set leaf_domains $name $domain
     set parent ""

@@ -101,7 +101,8 @@ if {$part eq "layout"} {
   need $::env(VIEWS_ODB)
   set lef [need $views/munia_me.lef]
   set netlist [need $views/munia_me.v]
-  foreach file [list $views/munia_me.gds $views/munia_me_SS.spef $views/munia_me_FF.spef] {
+  foreach file [list $views/munia_me.gds $views/munia_me_SS.spef $views/munia_me_FF.spef \
+      $views/munia_me_spares.txt $views/munia_me_revision.txt] {
     need $file
   }
 
@@ -224,6 +225,100 @@ if {$part eq "layout"} {
   }
   if {!$wrong} {
     puts "views: every LEF pin has the floorplan's layer, shape and side ([join [lmap {side count} $counts {list $side $count}] {, }])"
+  }
+
+  # Collect the spare cells and revision pairs of the database as the lists give them
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set spares {}
+  set revision_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set place [list [format %.3f [expr {$x / $dbu}]] [format %.3f [expr {$y / $dbu}]] [$inst getOrient]]
+    if {[string match spare_* $name]} {
+      dict set spares $name [list [[$inst getMaster] getName] {*}$place]
+    } elseif {[regexp {^revision_([0-9]+)_(hi|lo)$} $name -> bit side]} {
+      set drives open
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          set drives [string map {\\ {}} [$net getName]]
+        }
+      }
+      dict set revision_cells $name [list $bit [[$inst getMaster] getName] {*}$place $drives]
+    }
+  }
+  if {[dict size $spares] == 0} {
+    fail "the database holds no spare cells"
+  }
+  if {[dict size $revision_cells] != 16} {
+    fail "the database holds [dict size $revision_cells] revision cells, not 16"
+  }
+
+  # Read a list of tab-separated rows after a header, keyed by the instance
+  # column, each row holding its other columns in order
+  proc read_list {file header} {
+    set stream [open $file]
+    set lines [split [string trimright [read $stream] \n] \n]
+    close $stream
+    if {[lindex $lines 0] ne [join $header \t]} {
+      fail "[file tail $file] does not begin with the header [join $header { }]"
+      return {}
+    }
+    set key [lsearch -exact $header instance]
+    set rows {}
+    set number 1
+    foreach line [lrange $lines 1 end] {
+      incr number
+      set fields [split $line \t]
+      if {[llength $fields] != [llength $header] || "" in $fields} {
+        fail "[file tail $file] line $number does not have the [llength $header] fields of the header: $line"
+        continue
+      }
+      set name [lindex $fields $key]
+      if {[dict exists $rows $name]} {
+        fail "[file tail $file] lists $name twice"
+      }
+      dict set rows $name [lreplace $fields $key $key]
+    }
+    return $rows
+  }
+
+  # Compare a list with the database, row by row
+  proc compare_list {what columns database listed} {
+    set same [compare_keys $what database [dict keys $database] list [dict keys $listed]]
+    set differ 0
+    dict for {name fields} $database {
+      if {![dict exists $listed $name] || [dict get $listed $name] eq $fields} {
+        continue
+      }
+      incr differ
+      if {$differ <= 5} {
+        set changes {}
+        foreach column $columns listed_field [dict get $listed $name] field $fields {
+          if {$listed_field ne $field} {
+            lappend changes "$column $listed_field, database $field"
+          }
+        }
+        fail "$what: $name has [join $changes {, }]"
+      }
+    }
+    if {$differ > 5} {
+      fail "$what: [expr {$differ - 5}] more rows differ from the database"
+    }
+    return [expr {$same && $differ == 0}]
+  }
+
+  # Compare both lists with the database
+  set listed [read_list $views/munia_me_spares.txt {instance master x_um y_um orientation}]
+  if {[compare_list "spare cells" {master x_um y_um orientation} $spares $listed]} {
+    puts "views: [dict size $listed] spare cells listed with the database's master and place"
+  }
+  set listed [read_list $views/munia_me_revision.txt {bit instance master x_um y_um orientation drives}]
+  if {[compare_list "revision cells" {bit master x_um y_um orientation drives} $revision_cells $listed]} {
+    set drivers [lmap {name fields} $listed {expr {[lindex $fields end] eq "open" ? [continue] : $name}}]
+    puts "views: [dict size $listed] revision cells listed with the database's master, place and net,\
+      driven by [lsort -dictionary $drivers]"
   }
   finish
 }

@@ -7,13 +7,25 @@ set block [ord::get_db_block]
 set chain_count 16
 set spread_limit 0.05
 
-# Count the scan flops
+# Count the scan flops, leaving out the spare flops
+# A spare flop is an SDFHx1_ASAP7_75t_R whose name begins with spare_. It
+# has every input tied and belongs to no chain.
 set scan_flops 0
+set spare_flops {}
+set unchained {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+  set cell [[$inst getMaster] getName]
+  if {![string match SDFH* $cell]} {
+    continue
   }
+  if {[string match spare_* [$inst getName]] && $cell eq "SDFHx1_ASAP7_75t_R"} {
+    dict set spare_flops [$inst getName] 1
+    continue
+  }
+  incr scan_flops
+  dict set unchained [$inst getName] 1
 }
+puts "chain check: $scan_flops scan flops, [dict size $spare_flops] spare flops left out"
 
 # Walk each chain back from scan_out, one driver at a time, so that
 # functional loads on the QN nets never lead the trace astray
@@ -53,12 +65,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     set cell [[$driver getMaster] getName]
-    if {[string match SDFH* $cell]} {
+    if {[dict exists $spare_flops [$driver getName]]} {
+      set problem "passes through the spare flop [$driver getName]"
+    } elseif {[string match SDFH* $cell]} {
       if {[dict exists $chained [$driver getName]]} {
         set problem "meets [$driver getName] twice"
         break
       }
       dict set chained [$driver getName] $chain
+      dict unset unchained [$driver getName]
       incr length
       set net [[$driver findITerm SI] getNet]
     } elseif {[string match DLL* $cell]} {
@@ -80,8 +95,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set longest [tcl::mathfunc::max {*}$chain_lengths]
 set shortest [tcl::mathfunc::min {*}$chain_lengths]
 set spread [expr {$longest > 0 ? ($longest - $shortest) / double($longest) : 1.0}]
-if {[dict size $chained] != $scan_flops} {
-  lappend chain_problems "[expr {$scan_flops - [dict size $chained]}] scan flops are on no chain"
+if {[dict size $unchained]} {
+  lappend chain_problems "[dict size $unchained] scan flops are on no chain, such as\
+    [join [lrange [lsort [dict keys $unchained]] 0 2] {, }]"
 }
 if {$spread > $spread_limit} {
   lappend chain_problems [format "spread %.1f%% is over %.0f%%" [expr {100 * $spread}] [expr {100 * $spread_limit}]]
