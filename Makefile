@@ -63,6 +63,17 @@ eco:
 bumps: floorplan
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps
 
+# Write the pin file and the frozen check's start DEF from the pin placement
+# of a release 1.1 build (PIN_SOURCE_ODB, its commit PIN_SOURCE_COMMIT)
+PIN_SOURCE_ODB    ?= $(RESULTS)/3_2_place_iop.odb
+PIN_SOURCE_COMMIT ?= 7eb1be1
+
+.PHONY: pin-file
+pin-file:
+	PIN_SOURCE_ODB=$(PIN_SOURCE_ODB) PIN_SOURCE_COMMIT=$(PIN_SOURCE_COMMIT) \
+	  PIN_FILE=flow/pins_1_1.txt PIN_DEF=flow/die_1_1.def \
+	  openroad -exit -no_splash -threads 1 flow/pin_file.tcl
+
 # Report a global-route trial: cells, hold cells, slack and clock arrivals
 .PHONY: grt-report
 grt-report:
@@ -301,3 +312,66 @@ recovery-signoff:
 	VT_MIX_AFTER_RECOVERY=1 VT_MIX_INPUT=$(RECOVERY_RESULTS)/6_final.odb \
 	  openroad -exit -no_splash -threads 3 tests/checks/vt_mix.tcl || status=1; \
 	exit $$status
+
+# Metal-only fix of the recovered block with spare cells, as variant metal
+# METAL_ECO_PATCH is the fix in eco/, METAL_ECO_FROM the variant that it
+# starts from and METAL_ECO_PARASITICS the extracted parasitics of the
+# sign-off run on that variant. RTL and testbench patches of the same name
+# (eco/NAME*.patch) are applied to a copy by metal-eco-rtl.
+METAL_ECO_PATCH      ?= eco/rehearsal.tcl
+METAL_ECO_FROM       ?= recovery
+METAL_ECO_PARASITICS ?= $(RECOVERY_SIGNOFF_OUT)/parasitics
+METAL_ECO_RESULTS     = $(FLOW_BUILD)/results/asap7/munia_me/metal
+METAL_ECO_REPORTS     = $(FLOW_BUILD)/reports/asap7/munia_me/metal
+METAL_SIGNOFF_OUT    ?= build/signoff/metal
+METAL_RTL_PATCHES    ?= $(wildcard $(basename $(METAL_ECO_PATCH))*.patch)
+METAL_RTL_COPY        = $(FLOW_BUILD)/metal_rtl
+METAL_RTL_RESULTS     = $(FLOW_BUILD)/results/asap7/munia_me/metal_rtl
+METAL_SYNTH          ?= $(if $(METAL_RTL_PATCHES),$(METAL_RTL_RESULTS),$(METAL_ECO_RESULTS))/1_2_yosys.v
+
+ORFS_METAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	FLOW_VARIANT=metal \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	METAL_ECO_PATCH=$(abspath $(METAL_ECO_PATCH)) \
+	METAL_ECO_PARASITICS=$(abspath $(METAL_ECO_PARASITICS))
+
+.PHONY: metal-eco metal-eco-rtl metal-eco-signoff
+
+metal-eco:
+	mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_REPORTS)
+	cp $(FLOW_BUILD)/results/asap7/munia_me/$(METAL_ECO_FROM)/6_final.odb \
+	  $(FLOW_BUILD)/results/asap7/munia_me/$(METAL_ECO_FROM)/6_final.sdc \
+	  $(FLOW_BUILD)/results/asap7/munia_me/$(METAL_ECO_FROM)/1_2_yosys.v $(METAL_ECO_RESULTS)/
+	cp $(FLOW_BUILD)/reports/asap7/munia_me/$(METAL_ECO_FROM)/scan_chains.txt $(METAL_ECO_REPORTS)/
+	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco
+	$(ORFS_METAL) do-6_report do-gds
+
+# Apply the fix's RTL and testbench patches to a copy and synthesize it
+metal-eco-rtl:
+	@if [ -z "$(METAL_RTL_PATCHES)" ]; then echo "metal-eco-rtl: no patch $(basename $(METAL_ECO_PATCH))*.patch"; exit 1; fi
+	rm -rf $(METAL_RTL_COPY) $(METAL_RTL_RESULTS)
+	mkdir -p $(METAL_RTL_COPY)
+	cp -r rtl tb design.json $(METAL_RTL_COPY)/
+	for patch in $(METAL_RTL_PATCHES); do \
+	  echo "metal-eco-rtl: applying $$patch"; \
+	  patch -p1 --forward --batch -d $(METAL_RTL_COPY) < $$patch || exit 1; \
+	done
+	sources=$$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/' + name for name in json.load(open(sys.argv[1] + '/design.json'))['files']))" \
+	  $(abspath $(METAL_RTL_COPY))) && \
+	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	  FLOW_VARIANT=metal_rtl \
+	  NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS="$(DONT_USE)" \
+	  VERILOG_FILES="$$sources" \
+	  $(abspath $(METAL_RTL_RESULTS))/1_2_yosys.v
+
+# Sign off the fixed block against the database that it started from
+metal-eco-signoff:
+	signoff run signoff/munia_me_metal.toml -j 8 -D results=$(METAL_ECO_RESULTS) \
+	  -D start=$(FLOW_BUILD)/results/asap7/munia_me/$(METAL_ECO_FROM) \
+	  -D synth=$(METAL_SYNTH) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT)

@@ -780,6 +780,250 @@ read-channel pins over it, put them within a few microns of their pins (run
 r13-b), but the loader followed them east and the block came out with 7% more
 wire and 0.33 mW more power at TT (run r14), so the region is not used.
 
+Spare cells
+-----------
+
+The block carries groups of spare cells, so that a late logic fix can be
+made on the metal layers alone, and a pair of tie cells for each bit of the
+ID register's version field. The flow adds both after global placement
+(``flow/spares.tcl``, the flow's ``POST_GLOBAL_PLACE_TCL``), so that they lie
+among the placed logic and the legalization of the next stages settles them.
+
+A metal fix usually inverts or gates a condition, adds a term to a compare
+or to a mux select, adds or retimes a register bit, or buffers a long net. A
+group holds a cell for each of these changes, and a second NAND2, because a
+gated condition is often an AND, which takes a NAND2 and the inverter. The
+kit's XNOR2x2 is narrower than its XNOR2x1, so the group has the x2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 42
+
+   * - Master
+     - Cells
+     - Area (um2)
+     - Use in a fix
+   * - ``INVx1_ASAP7_75t_R``
+     - 1
+     - 0.044
+     - Invert a condition
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+     - Gate a condition, or form an AND with the inverter
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     - 0.087
+     - Gate a condition
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 0.146
+     - Add a term to a mux select or an AND-OR
+   * - ``XNOR2x2_ASAP7_75t_R``
+     - 1
+     - 0.160
+     - Add a bit to an equality compare
+   * - ``BUFx4f_ASAP7_75t_R``
+     - 1
+     - 0.117
+     - Buffer a long net
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 0.365
+     - Add or retime a register bit
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 0.044
+     - Hold every input of the group low
+   * - Group
+     - 9
+     - 1.137
+     -
+
+Every input of a group is on the group's own tie cell, so each gate's output
+sits high and the buffer's low, and no output has a net. The flop's CLK, D,
+SI and SE are tied as well, so it has no clock and is on no scan chain. The
+flop is the scan flop that every register of the block uses, so a fix that
+adds a register bit joins its CLK to a leaf clock net and can stitch SI and
+SE into a chain in the same metal change.
+
+Reach and grid
+~~~~~~~~~~~~~~
+
+A fix runs a net out to the spare and back, so a spare at a Manhattan
+distance of L um adds its own delay and two wires of L um to the path. The
+table gives that added delay at SS (0.63 V, 100 C) for the RVT masters, with
+a NAND2x1 driving the spare and a NAND2x1 as its load, on wires taken half on
+M2 and half on M3 with the platform's layer values (41.3 ohm and 0.169 fF per
+um). It was written by ``sta -no_splash -exit flow/spare_reach.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 12 12 12 12 12
+
+   * - Added delay (ps) at L (um)
+     - 0
+     - 10
+     - 20
+     - 30
+     - 40
+     - 60
+   * - ``INVx1``
+     - 14.0
+     - 49.9
+     - 84.9
+     - 120.5
+     - 155.8
+     - 230.6
+   * - ``NAND2x1``
+     - 18.4
+     - 50.0
+     - 81.2
+     - 112.4
+     - 143.7
+     - 209.3
+   * - ``NOR2x1``
+     - 23.8
+     - 59.2
+     - 94.4
+     - 129.9
+     - 165.8
+     - 241.0
+   * - ``AOI22x1``
+     - 21.3
+     - 52.6
+     - 83.3
+     - 114.8
+     - 146.2
+     - 212.1
+   * - ``XNOR2x2``
+     - 57.7
+     - 85.7
+     - 112.9
+     - 138.5
+     - 164.2
+     - 215.9
+   * - ``BUFx4f``
+     - 24.5
+     - 48.3
+     - 72.0
+     - 94.9
+     - 118.2
+     - 165.0
+
+A fix is allowed 100 ps at SS. That is an eighth of the 810 ps of logic in a
+cycle (see Stage budget), about four RVT gate levels, and it is the setup
+slack that a path must have before a fix puts a spare gate on it. Within
+100 ps a NOR2 may lie 20 um away and a NAND2 or an AOI22 about 25 um, so the
+reach is 20 um. An XNOR2 costs 113 ps at 20 um, so a compare bit needs a path
+with that much slack or is built from NAND2 and NOR2 cells. Each micron of
+distance costs a gate 3.1 to 3.6 ps, so the grid follows the reach rather
+than the area.
+
+The script tiles the core (201.10 x 160.65 um) into the fewest tiles whose
+sides are within the reach, 11 columns by 9 rows of 18.28 x 17.85 um. A group
+sits at the centre of its tile, so no point of the tile is more than 18.1 um
+from it. For each tile the script sums the placed cell area of the control
+units and of the datapath:
+
+- control: ``u_sequencer``, ``u_ref_loader/u_planner``, ``u_cost_unit``,
+  ``u_reg_bridge``, ``u_result_formatter`` and ``u_cmd_queue``
+- datapath: ``u_sad_array`` and ``u_aligner``
+
+A tile whose control area is at least its datapath area gets a group, and
+the other tiles get one where the sum of column and row is even. On this
+checkerboard every point still lies within one tile pitch (18.3 um) of a
+group, so the datapath keeps the reach with half the groups. It gives up the
+choice among several near groups, which a fix in the control logic often
+needs. Where a tile's centre would put the group on an SRAM, its 2 um halo
+or the hold-buffer strip along its pins, the group goes to the centroid of
+the tile's own cells, and the tile gets none if that point is kept out too.
+A tile without cells gets no group. The sites depend only on the placed
+cells, so the same placement always gives the same groups.
+
+On the global placement of this release's netlist the script gave the
+figures below. The displacement is that of the spares from global placement
+to the end of the placement stage, after resizing and detailed placement,
+and the leakage is from ``report_power`` with the TT libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Result
+     - Value
+   * - Control tiles with a group
+     - 39
+   * - Datapath tiles with a group, and left out by the checkerboard
+     - 20, 22
+   * - Tiles on SRAMs, tiles without cells
+     - 12, 6
+   * - Groups, cells
+     - 59, 531
+   * - Spare area
+     - 67.10 um2 (0.76% of 8,804 um2)
+   * - Control cells within 20 um of a group
+     - 99.1% (farthest 28.5 um)
+   * - Datapath cells within 20 um of a group
+     - 98.0% (farthest 29.7 um)
+   * - Other cells within 20 um of a group
+     - 95.6% (farthest 29.4 um)
+   * - Displacement of the spares
+     - 0.61 um mean, 1.89 um worst
+   * - Leakage of the spares at TT
+     - 0.068 uW
+
+Of the 1,396 cells beyond 20 um, 1,065 lie within 10 um of an SRAM, where
+tiles lost their groups or moved them. Every cell is within 30 um of a
+group, where a NAND2 costs 112 ps.
+
+Area and threshold
+~~~~~~~~~~~~~~~~~~
+
+Spares and their tie cells may take 2% of the cell area, which is about
+183 um2 of the closed block's 9,140 um2. The groups take 67 um2, and the
+script stops with an error when the spares exceed 2% of the cell area that
+it finds after global placement.
+
+The spares are RVT, because a metal fix cannot change a threshold, so they
+keep the one they are placed with. A group leaks 1.15 nW at TT as RVT,
+10.5 nW as LVT and 106 nW as SLVT (``report_power`` on one group). LVT would
+cut a fix's delay by about a quarter (a NAND2x1 adds 60 ps at 20 um instead
+of 81 ps) for nine times the leakage of cells that mostly never switch. The
+recovered block is about 95% RVT, so a fix through a spare is timed like the
+logic around it, and the 547 new RVT cells leave the SLVT share as it is and
+raise the RVT share.
+
+Names and holds
+~~~~~~~~~~~~~~~
+
+A spare's name begins with ``spare_`` at the top of the hierarchy, for
+example ``spare_g07_nand2_1``, ``spare_g07_flop`` and ``spare_g07_tie``, and
+the group's tie net is ``spare_g07_low``. A spare flop is an
+``SDFHx1_ASAP7_75t_R`` named so. The register ``spare_valid`` inside
+``u_result_formatter`` is no spare.
+
+The supplies are connected first, because global connection skips a
+dont_touch cell (ODB-0383), and the gates and tie cells are then set
+dont_touch. The flops are not, because the tree builder stops on a
+dont_touch flop (ODB-0370). The clock tree stage (``flow/cts_finish.tcl``)
+sets them dont_touch as soon as the tree is built and prints their count.
+
+Revision bits
+~~~~~~~~~~~~~
+
+Each bit of the version field (bits 15:8 of the identity word, 0x01) is a net
+of its own in the RTL, driven by a tie cell of its own. The floorplan stage
+takes those tie cells off and leaves the nets undriven. The spare step finds
+the undriven nets whose names contain ``revision`` and stops unless they are
+exactly bits 0 to 7. Beside each bit's loads it places a
+``TIEHIx1_ASAP7_75t_R`` named ``revision_<bit>_hi`` and a
+``TIELOx1_ASAP7_75t_R`` named ``revision_<bit>_lo``, the pairs a row apart,
+both dont_touch. Bit 0 is on its TIEHI and bits 1 to 7 on their TIELO, and
+the other tie's output stays open, so a new revision moves one connection for
+each bit that changes. The 16 cells take 0.70 um2 and are not counted as
+spares.
+
 ECO stages
 ----------
 
@@ -848,6 +1092,42 @@ same worst hold in both modes, at the same endpoint, so the 5 ps hold margin
 rests on the ``func`` session, which matched sign-off within 0.3 ps. The
 starting slack sets the floor when it is below a margin, so the recovery
 leaves no worst slack below what it found.
+
+A metal fix (``flow/metal_eco.tcl``, ``make metal-eco``) changes the
+recovered database on the metal layers alone, with the spare cells that were
+placed with the block. You write the fix as a Tcl file in ``eco/`` and name
+it with ``METAL_ECO_PATCH``, and ``FLOW_BUILD`` and ``METAL_ECO_FROM`` pick
+the database. The fix asks for spares by kind, which is the master's name up
+to its drive strength (``NAND2``, ``INV``, ``SDFH``). For each request the
+stage takes the nearest free spare to the cells that the fix names, free
+meaning that every input is still on its group's tie cell and every output
+is open. The fix then moves pins between nets and makes new nets. A spare
+flop joins the leaf clock net of the nearest flop behind the same clock gate
+as the register that it serves. The stage starts incremental global routing
+before the fix, removes the wires of every net whose pins changed, routes
+those nets and runs detailed routing. It stops with an error if a cell was
+added, removed, moved or resized, or if the fill changed, and it reports
+antenna violations without repairing them, because a diode is a new cell.
+The result is the variant ``metal``, which ``make metal-eco-signoff`` signs
+off with ``signoff/munia_me_metal.toml`` against the database that it started
+from. Placement, fill, pins and the clock tree are frozen there, except for
+the spare flop that becomes a new sink of the tree.
+
+Where a fix changes the function, you put its RTL and testbench changes
+beside it as patches against the repository, ``eco/NAME*.patch`` for the fix
+``eco/NAME.tcl``. ``make metal-eco-rtl`` applies them to a copy of ``rtl/``
+and ``tb/`` in the build folder and synthesizes the copy, and
+``make metal-eco-signoff`` then proves equivalence against that netlist. The
+testbench and the RTL check of sign-off still read ``rtl/`` and ``tb/``, so a
+change of function needs its own bench run on the patched copy.
+
+The rehearsal fix (``eco/rehearsal.tcl``) keeps the function. It clones the
+sequencer register ``stage3_first_x[2]`` into a spare flop and moves the half
+of its loads that lies nearest the clone. It then rebuilds four AND-OR gates
+near the register from eleven spare gates (``NAND2``, ``NOR2``, ``AOI22`` and
+``INV``), each chosen with at least 100 ps of setup slack, and leaves the old
+gates in place with unloaded outputs. The clone stays off the scan chains,
+with SE and SI on its group's tie, so it captures its D in shift mode too.
 
 The measured insertion delay and skew are in the run records: r03 for the
 first tree and its trials, r04 for the cloned gates, and r06 onward for the
