@@ -125,3 +125,77 @@ and the testbench run (``+test=NAME``) or flow run that covers it.
      - The port register counts toward the three commands, so a command
        enters the queue the cycle after its transfer and copies then.
      - ``writes``
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (pins fixed at release 1.1's places, spare cells and
+a metal-only ECO stage) was read against the flow before the work. The table
+gives each finding, the change that answers it and the run or check that
+covers it. Risks that the reading raised but could not show are in the
+record of the rehearsal of the metal-only stage (r17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With every pin placed at the floorplan, the flow skips its first
+       global placement, so the first scan stitch would order flops that are
+       still at the origin and give global placement some 11,000 random scan
+       nets.
+     - high
+     - The stitch runs the placement without pins itself when its flops are
+       unplaced.
+     - r17 at global route, against r16
+   * - M2
+     - Spare flops are flops of no chain and no clock. The floorplan check
+       fails on them, the re-stitch stops on their tied clock pins, and the
+       chain check fails on a scan flop that is on no chain.
+     - high
+     - The three checks leave out exactly the cells named ``spare_`` of the
+       spare flop's master and print how many. Each is seen failing on a bad
+       input.
+     - the faults of ``signoff/munia_me.toml``, and r17
+   * - M3
+     - The floorplan's tie repair replaces tie cells by new ones beside each
+       load, and the first scan stitch deletes tie cells that drive nothing,
+       so revision tie pairs made at synthesis or the floorplan would not
+       survive.
+     - high
+     - The floorplan takes the version field's tie cells off their nets, and
+       the spare step after global placement makes the pairs.
+     - the floorplan check's revision items
+   * - M4
+     - A ``[frozen]`` start DEF without rows fails ``outline``, since the
+       core is read from the rows.
+     - medium
+     - The start DEF holds the die, rows, pins and SRAMs of release 1.1.
+       Sign-off stops on a start without any cell, so the SRAMs stay in it.
+     - the closed block's sign-off in r17
+   * - M5
+     - The recovery ECO skips only ``dont_touch`` cells, and a tied spare
+       flop has no timed path, so it would raise every spare flop.
+     - medium
+     - Spare flops get ``dont_touch`` once the clock tree is built, and spare
+       gates and tie cells when they are made.
+     - the spare list of the views, with the masters unchanged, in r17
+   * - M6
+     - The spares' cell area alone can move the cell area past its 2%
+       tolerance against release 1.1's figures, so the first release run
+       fails ``record``.
+     - low
+     - The release run renews ``runs/signoff.csv`` with ``--record``.
+     - r17
+   * - M7
+     - The ID register's version field is a constant that synthesis folds
+       into the read logic, so a metal fix cannot change the revision.
+     - medium
+     - RTL change after the freeze: each bit is a tie cell of its own
+       (``rtl/revision_bit.sv``), and the spare step gives it a tie pair.
+     - ``+test=writes`` (the ID read), and the floorplan check

@@ -1144,3 +1144,11 @@ the misses of r06 in the clock tree, the flow's constraints, the power grid and
 the floorplan. From
 the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and the run record that follows it names that reason.
+
+Release 1.2 changes the RTL once after the freeze. The ID register's version
+field (0x01) was a constant that synthesis folded into the read logic, so a
+metal fix could not change it. Each of its eight bits is now a tie cell of its
+own (``rtl/revision_bit.sv``), and the spare step gives each bit a tie-high
+and tie-low pair beside the register bridge (see `Spare cells`_). The value
+and the testbench are unchanged. The design review table gives the change as
+row M7, and run r17 records it.
