@@ -56,7 +56,13 @@ eco:
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	mkdir -p $(FLOW_BUILD)/reports/asap7/munia_me/eco
 	cp $(FLOW_BUILD)/reports/asap7/munia_me/$(FLOW_VARIANT)/scan_chains.txt $(FLOW_BUILD)/reports/asap7/munia_me/eco/
-	$(ORFS_ECO) run ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	rm -f $(FLOW_BUILD)/reports/asap7/munia_me/eco/eco_blocked_cells.txt
+	for attempt in 1 2 3; do \
+	  $(ORFS_ECO) run ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=eco_$$attempt && break; \
+	  [ $$attempt -lt 3 ] && [ -f $(FLOW_BUILD)/reports/asap7/munia_me/eco/eco_blocked_cells.txt ] || exit 1; \
+	  echo "eco: attempt $$attempt stopped on a pin without access point, starting again"; \
+	done
 	$(ORFS_ECO) do-6_report do-gds
 
 # Print the [power] feed points under the bumps for the sign-off configuration

@@ -116,34 +116,45 @@ foreach net [$block getNets] {
 }
 puts "ECO: [dict size $touched_cells] cells added, resized or moved, $rerouted nets to reroute"
 
-# Route the changed nets
+# Clear the cells on whose pins an earlier attempt's router stopped
 # On a routed block the router can stop on a pin that has no access point
-# (DRT-1231, r17: the scan enable pin of a register). The wires of that
-# cell's nets are removed too and the route runs again, at most three times.
-global_route -end_incremental
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
-  set route_output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt == 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_output -> blocked_name]} {
-    error $message
-  }
-  set blocked [$block findInst $blocked_name]
-  if {$blocked eq "NULL"} {
-    error "ECO: no cell $blocked_name for the pin without access point"
-  }
-  set cleared 0
-  foreach iterm [$blocked getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
+# (DRT-1231, r17: the scan enable pin of a register). A second route in the
+# same session then kept 68 shorts, so the stage starts again with the wires
+# of that cell's nets removed as well.
+set blocked_file $::env(REPORTS_DIR)/eco_blocked_cells.txt
+if {[file exists $blocked_file]} {
+  set in [open $blocked_file]
+  foreach blocked_name [split [string trim [read $in]] \n] {
+    set blocked [$block findInst $blocked_name]
+    if {$blocked eq "NULL"} {
+      error "ECO: no cell $blocked_name, listed in $blocked_file"
     }
+    set cleared 0
+    foreach iterm [$blocked getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "ECO: $cleared nets of $blocked_name to reroute, after an earlier attempt"
   }
-  puts "ECO: route attempt $attempt stopped on $blocked_name, $cleared of its nets to reroute"
+  close $in
+}
+
+# Route the changed nets
+global_route -end_incremental
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+set route_output [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_output -> blocked_name]} {
+    set out [open $blocked_file a]
+    puts $out $blocked_name
+    close $out
+    puts "ECO: the router stopped on a pin of $blocked_name, written to $blocked_file for the next attempt"
+  }
+  error $message
 }
 
 # Fill the rows again and connect the new cells' supplies
