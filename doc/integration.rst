@@ -192,6 +192,26 @@ buffers). Note these caveats before you use the block's figures:
 * The kit's fakeram simulation model merges each write into the old word.
   Simulate the netlist with the models in ``sim/``.
 
+Spare cells and revision
+------------------------
+
+From release 1.2 the block carries 59 groups of spare cells for a metal-only
+fix, spread on a grid of about 18 um, denser over the control units than over
+the SAD array and the aligner. Each group holds an ``INVx1``, two ``NAND2x1``,
+a ``NOR2x1``, an ``AOI22x1``, an ``XNOR2x2``, a ``BUFx4f`` and an ``SDFHx1``
+scan flop, all RVT, with every input on the group's own ``TIELOx1`` and every
+output open. The spare flop has no clock and is on no scan chain. Spare
+instances are named ``spare_g<group>_<kind>`` and are ``dont_touch``. The
+views list each of them with its master and place (``munia_me_spares.txt``).
+
+Bits 15 to 8 of the ID register (the revision, 0x01) are each driven by one
+of a tie-high and tie-low pair beside the register bridge, named
+``revision_<bit>_hi`` and ``revision_<bit>_lo``. A new revision moves each
+changed bit's load from one cell of its pair to the other on the metal
+layers. The views list the 16 cells and the net each drives
+(``munia_me_revision.txt``). *Munia-ME design plan* (Spare cells, ECO stages)
+says how a metal fix is made with ``make metal-eco``.
+
 Views
 -----
 

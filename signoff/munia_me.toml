@@ -49,7 +49,7 @@ name = "spare_flop_of_another_master"
 build = "openroad -exit -no_splash -threads 2 tests/faults/spare_flop_master.tcl"
 needs = ["build/flow/results/asap7/munia_me/base/3_place.odb", "build/flow/results/asap7/munia_me/base/2_1_floorplan.odb"]
 command = "make floorplan-check"
-says = "hold state and are not SDFHx1_ASAP7_75t_R"
+says = "hold state and are not SDFHx1_ASAP7_75t_R spare_"
 
 [[fault]]
 name = "revision_bit_on_wrong_tie"

@@ -17,10 +17,14 @@ if {[info exists ::env(SWAP_VT_TO)]} {
 }
 
 # Swap each cell of the one flavor to its twin of the other
+# The spare cells are dont_touch, and odb refuses to swap them.
 set swapped 0
 set without_twin 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   if {![regsub "_ASAP7_75t_${from}\$" $name _ASAP7_75t_$to twin_name]} {
     continue
   }
