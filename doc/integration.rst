@@ -8,8 +8,8 @@ rows over a 128-bit AXI4 read port on its north edge and sends results to the
 refinement engine on its east edge. Clocks, resets, scan and the register port
 enter on the south edge. The core runs at 1.0 GHz on ``clk`` and the register
 port at 250 MHz on ``cfg_clk``. What the ports do is specified in *Munia-ME
-interface*. The measured figures are those of release 1.1, the recovered database of
-run r16 (built from commit 0799f4f), and they stand in `Measured figures`_.
+interface*. The measured figures are those of release 1.2, the recovered database of
+run r17, and they stand in `Measured figures`_.
 
 Placement
 ---------
@@ -60,7 +60,7 @@ gates. Each SRAM clock pin hangs on a buffer of its own one tree level above
 the registers around it, so the SRAMs are clocked 12 to 44 ps before those
 registers. A chain of ``BUFx2`` cells ahead of the ``cfg_clk`` root aligns its
 mean register arrival with that of ``clk``, and on extracted wires ``cfg_clk``
-lands 22 ps after ``clk`` at SS.
+lands 24 ps after ``clk`` at SS (run r17).
 
 To match the neighbors, the specification limits the insertion delay of
 ``clk`` to 350 ps at SS at each register and SRAM clock pin, and its skew to
@@ -255,24 +255,24 @@ Measured figures
 ----------------
 
 The figures below are from the sign-off run on the recovered database of run
-r16 and the own checks on it. Timing is on extracted parasitics with 5% OCV.
+r17 and the own checks on it. Timing is on extracted parasitics with 5% OCV.
 
 =====================================  ==============================================================
 Figure                                 Value
 =====================================  ==============================================================
-Setup slack, ``func``                  +13.5 ps at SS, +127.0 ps at TT, +190.2 ps at FF
-Hold slack, ``func``                   +31.1 ps at SS, +12.1 ps at FF
-Setup slack, ``shift``, SS             +4,795.3 ps
-Hold slack, ``shift``                  +31.1 ps at SS, +12.1 ps at FF
-Insertion delay of ``clk`` at SS       279.9 ps
-Skew of ``clk`` at SS                  70.2 ps
-Mean register arrival at SS            249.0 ps for ``clk``, 269.3 ps for ``cfg_clk``
-Port skew                              17.5 ps
-Clock slew at register pins            at most 40.4 ps
-Static IR drop                         2.03% (14.2 mV) on the worse rail
-Power at TT, testbench workload        62.79 mW, of which 0.92 mW leakage
-Placed cells, utilization              59,874 cells, 47.6%
-Vt mix                                 RVT 94.8%, LVT 4.3%, SLVT 0.9%
+Setup slack, ``func``                  +12.1 ps at SS, +138.4 ps at TT, +202.5 ps at FF
+Hold slack, ``func``                   +37.1 ps at SS, +11.3 ps at FF
+Setup slack, ``shift``, SS             +4,792.6 ps
+Hold slack, ``shift``                  +37.1 ps at SS, +11.3 ps at FF
+Insertion delay of ``clk`` at SS       280.7 ps
+Skew of ``clk`` at SS                  69.4 ps
+Mean register arrival at SS            249.4 ps for ``clk``, 273.0 ps for ``cfg_clk``
+Port skew                              25.0 ps
+Clock slew at register pins            at most 45.0 ps
+Static IR drop                         2.02% (14.1 mV) on the worse rail
+Power at TT, testbench workload        62.88 mW, of which 0.92 mW leakage
+Placed cells, utilization              60,358 cells (531 spares), 47.9%
+Vt mix                                 RVT 95.4%, LVT 4.2%, SLVT 0.4%
 Scan chains                            16 of 694 to 695 flops, one lockup latch
 DRC windows checked                    72 of 357
 =====================================  ==============================================================
@@ -280,10 +280,10 @@ DRC windows checked                    72 of 357
 What was not checked
 --------------------
 
-* The hold margins at FF are thin: +12.1 ps at worst, on a scan link in
-  the command queue, and +37.6 ps on the AXI read-data inputs into the
-  loader's read buffer, whose setup at SS is +22.2 ps. Flat timing with
-  your tree decides them.
+* The hold margins at FF are thin: +11.3 ps at worst, from the sequencer
+  into a window bank's write data, and +35.8 ps on the AXI read-data inputs
+  into the loader's read buffer, whose setup at SS is +36.8 ps. Flat timing
+  with your tree decides them.
 * IR drop, power and timing through the SRAMs are estimates (`SRAM models`_).
 * The DRC deck runs on part of the die's windows, as the sign-off command
   chooses. ASAP7 has no antenna rules.

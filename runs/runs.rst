@@ -317,6 +317,35 @@ the fix.
      - 0
      - 0
      - 15,393
+   * - r17-a
+     - 45a41a2 less its clock gate change
+     - global route: fixed pins, spares and revision ties
+     - +9.1
+     - 0
+     - +12.0
+     - 0
+     -
+     - 15,322
+   * - r17-b
+     - 45a41a2
+     - global route: clock gates delayed to the 99th percentile
+     - +5.8
+     - 0
+     - +12.0
+     - 0
+     -
+     - 15,291
+   * - r17 ECO
+     - 47f3753, ae9c752
+     - release 1.2: pins, spares and revision ties from a clean checkout;
+       the timing ECO started again after DRT-1231; SIGNOFF PASS on both
+       databases with ``--release``
+     - +31
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 15,292
 
 Records:
 
@@ -350,3 +379,6 @@ Records:
   placement to GDS, and the delay cells that the timing ECO took as buffers.
 * `r16_release.rst`: release 1.1, the clean rebuild with the corrected ECO,
   and its figures against release 1.0.
+* `r17_release.rst`: release 1.2, fixed pins, spare cells and revision
+  ties, the clock gate delay, the timing ECO's restart, and the rehearsal of
+  the metal-only stage.

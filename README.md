@@ -4,13 +4,15 @@ Munia-ME is the integer motion search engine of a 360-degree streaming encoder
 SoC. For each command it searches a 64x32 range of integer candidates around a
 search center for one 16x16 luma block of a viewport tile, with padding at the
 tile edges and a weighted vector cost, and returns the best vector and SAD of
-the block and of its four 8x8 quarters. It is one flat ASAP7 block of 59,874
+the block and of its four 8x8 quarters. It is one flat ASAP7 block of 60,358
 placed cells and seven SRAMs at 1.0 GHz, built with 8 candidate columns.
 
-This is release 1.1, commit 7eb1be1, built by run r16. Release 1.1 takes
-release 1.0's hold repair down to what the design needs: 1,137 hold cells
-in place of 4,661, with the same RTL, floorplan and sign-off bar. The
-figures below are release 1.1's.
+This is release 1.2, commit d4439f9, built by run r17. Release 1.2 makes
+the base layers ready for a metal-only fix: the pins are fixed at release
+1.1's places, the block carries 59 groups of spare cells, the revision field
+of the ID register can be changed in metal, and `make metal-eco` applies a
+fix to the handed-off database. The function is release 1.1's. The figures
+below are release 1.2's.
 
 ## Releases
 
@@ -18,45 +20,48 @@ figures below are release 1.1's.
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | 6ffec0a | r12 | +5.8 / +5.3 ps | 64.04 / 62.93 mW | 1.067 / 0.920 mW | 63,395 | 4,661 |
 | 1.1 | 7eb1be1 | r16 | +37.2 / +5.4 ps | 63.90 / 62.79 mW | 1.067 / 0.921 mW | 59,874 | 1,137 |
+| 1.2 | d4439f9 | r17 | +31.1 / +7.4 ps | 64.02 / 62.88 mW | 1.071 / 0.918 mW | 60,358 | 1,266 |
 
 A released commit rebuilds from its own files, for example
 `git checkout 7eb1be1 && make signoff` from a clean checkout with an empty
 build folder. Each row gives the closed block's setup at SS and hold at FF,
-and the TT power on the testbench workload. Release 1.1's hold repair and
-its figures against release 1.0 are in the run record of r16.
+and the TT power on the testbench workload. The run record of r17 gives
+release 1.2's figures against release 1.1, and says how the run was made.
 
-![Cells of the recovered database by unit, run r16](runs/r16_layout.png)
+![Cells of the recovered database by unit, run r17](runs/r17_layout.png)
 
-The picture shows the recovered database of run r16: SRAMs grey, SAD array
+The picture shows the recovered database of run r17: SRAMs grey, SAD array
 red, aligner orange, loader blue, cost unit green, sequencer purple, command
-queue brown.
+queue brown. The short grey marks are spare groups.
 
 ## Targets
 
-Every figure is from run r16, one `make signoff` from a clean checkout of
-commit 0799f4f, whose flow files are release 1.1's. The closed block is the database after the
-timing ECO. The recovered block is that database after the Vt recovery ECO,
-which is what is handed off. Timing, clocks, IR drop and power are `signoff
-run` figures on extracted parasitics with 5% OCV. Vt shares, insertion delay
-and skew come from the own checks.
+Every figure is from run r17, built from commit 47f3753 to GDS, with the
+timing ECO and the steps after it run at commits ae9c752 and 22b20db (see
+Status). The closed block is the database after the timing ECO. The
+recovered block is that database after the Vt recovery ECO, which is what is
+handed off. Timing, clocks, IR drop and power are `signoff run` figures on
+extracted parasitics with 5% OCV. Vt shares, insertion delay and skew come
+from the own checks.
 
 | Target | Limit | Closed block | Recovered block |
 | --- | --- | --- | --- |
-| Setup at SS, `func` | slack >= 0 | +37.2 ps (TT +134.6, FF +194.4) | +13.5 ps (TT +127.0, FF +190.2) |
-| Setup at SS, `shift` | slack >= 0 | +4,798.3 ps | +4,795.3 ps |
-| Hold at SS and FF, `func` | slack >= 0 | +14.5 ps at SS, +5.4 ps at FF | +31.1 ps at SS, +12.1 ps at FF |
-| Hold at SS and FF, `shift` | slack >= 0 | +14.5 ps at SS, +5.4 ps at FF | +31.1 ps at SS, +12.1 ps at FF |
-| Leakage at TT | below the closed block's | 1.067 mW | 0.921 mW |
-| RVT share | at least 35% after recovery | 51.8% | 94.8% |
-| SLVT share | at most 25% | 19.4% | 0.9% |
-| Insertion delay at SS | at most 350 ps | 280.2 ps | 279.9 ps |
-| Clock skew at SS | at most 80 ps | 70.6 ps | 70.2 ps |
-| Static IR drop | at most 3% a rail | 2.06% (14.4 mV) | 2.03% (14.2 mV) |
-| Power at TT on the workload | estimate | 63.90 mW | 62.79 mW |
+| Setup at SS, `func` | slack >= 0 | +31.1 ps (TT +149.6, FF +205.0) | +12.1 ps (TT +138.4, FF +202.5) |
+| Setup at SS, `shift` | slack >= 0 | +4,795.5 ps | +4,792.6 ps |
+| Hold at SS and FF, `func` | slack >= 0 | +28.4 ps at SS, +7.4 ps at FF | +37.1 ps at SS, +11.3 ps at FF |
+| Hold at SS and FF, `shift` | slack >= 0 | +26.4 ps at SS, +7.4 ps at FF | +37.1 ps at SS, +11.3 ps at FF |
+| Leakage at TT | below the closed block's | 1.071 mW | 0.918 mW |
+| RVT share | at least 35% after recovery | 51.4% | 95.4% |
+| SLVT share | at most 25% | 19.8% | 0.4% |
+| Insertion delay at SS | at most 350 ps | 280.8 ps | 280.7 ps |
+| Clock skew at SS | at most 80 ps | 69.5 ps | 69.4 ps |
+| Static IR drop | at most 3% a rail | 2.04% (14.3 mV) | 2.02% (14.1 mV) |
+| Power at TT on the workload | estimate | 64.02 mW | 62.88 mW |
 | Die area | 33,700 to 33,900 um2 | 33,834.1 um2 (205.152 x 164.922 um) | the same |
 | Aspect ratio | 1.0 to 1.25 | 1.244 | the same |
-| Utilization | 46% at the floorplan | 45.0% at the floorplan, 47.6% final | the same |
-| Cells | about 50,000 (limit 100,000) | 58,666 synthesized, 59,874 placed | the same |
+| Utilization | 46% at the floorplan | 45.0% at the floorplan, 47.9% final | the same |
+| Cells | about 50,000 (limit 100,000) | 58,418 synthesized, 60,358 placed | the same |
+| Spare cells | within 2% of the cell area | 531 cells, 67.1 um2 (0.73%), and 16 revision ties | the same |
 | Cycles a block, scaled to 16 columns | at most 2,200 | 2,041.5 (4,083 at 8 columns) | the same RTL |
 | Cycles a block, full ranges | figure only | 4,226 at 8 columns (2,113 scaled) | the same RTL |
 | Result latency | at most 29 cycles | 18 | the same RTL |
@@ -73,48 +78,45 @@ the goal stays on that run.
 
 ## Status
 
-Release 1.1 (commit 7eb1be1, run r16) gives **SIGNOFF PASS** on both
-databases: `signoff/munia_me.toml` on the closed block and
-`signoff/munia_me_recovery.toml` on the recovered block, each with
-`--record` and then with `--release` once the run's figures were recorded in
-`runs/signoff.csv`. Its own checks and `make check-views` passed on the
-run's own databases. Release 1.0 (commit 6ffec0a, run r12) signed off the
-same way.
+Release 1.2 (commit d4439f9, run r17) gives **SIGNOFF PASS** on both
+databases with `--release`: `signoff/munia_me.toml` on the closed block and
+`signoff/munia_me_recovery.toml` on the recovered block, once the run's
+figures were recorded in `runs/signoff.csv` by `--record`. Its own checks
+and `make check-views` passed on the run's own databases. Releases 1.0 and
+1.1 signed off the same way.
 
-Release 1.1 changes the hold repair and the timing ECO, and nothing else:
+Release 1.2 changes these, and the function stays as it is:
 
-* The scan chains are stitched again on the built clock tree, so that flops
-  under one leaf buffer or clock gate follow each other. Links that cross
-  leaf groups fell from 5,833 to 1,139, and scan-link hold cells from 3,964
-  to 416 (r16 at global route, against r10-a, release 1.0's flow).
-* The hold margin is 12 ps, from the measured gap between the flow's hold at
-  global route and sign-off's (`make hold-gap`, *Munia-ME design plan*, Hold
-  repair).
-* Each AXI read-channel input gets the least hold delay that meets 35 ps, in
-  place of one `HB4xp67`. The worst read-data input has +38.7 ps of setup
-  at SS and +31.1 ps of hold at FF on the closed block (release 1.0: +5.8
-  and +5.3), and +22.2 and +37.6 ps on the recovered block.
-* The timing ECO applies the flow's dont-use list before its slew repair.
-  Without it, the repair took `HB1xp67` delay cells as buffers, which failed
-  sign-off's electrical check in r14 and r15.
-
-Against release 1.0 the closed block has 1,137 hold cells (4,661), 59,874
-placed cells (63,395), 9,140.3 um2 of cell area (9,502.6) and 63.90 mW at
-TT on the workload (64.04); the recovered block 62.79 mW (62.93). The read
-buffer region of r13-b was taken to GDS in r14 and dropped, since it cost
-0.33 mW (runs r13 and r14).
+* Every pin keeps release 1.1's layer, shape and place, from the pin file
+  `flow/pins_1_1.txt`, and the closed block's sign-off holds ports, pins,
+  pin order and outline to release 1.1's die (`[frozen]`).
+* 59 groups of spare cells (an inverter, two NAND2, a NOR2, an AOI22, an
+  XNOR2, a buffer and a scan flop, all RVT, on their own tie cell) lie on a
+  grid of about 18 um, one a tile over the control units and every other
+  tile over the datapath (*Munia-ME design plan*, Spare cells).
+* Each bit of the ID register's revision (0x01) is a net of its own, driven
+  by one cell of a tie pair beside the register bridge. This is the one RTL
+  change since the freeze.
+* `make metal-eco` applies a fix from `eco/` to the recovered database with
+  spare cells alone, and `signoff/munia_me_metal.toml` signs it off.
+* The clock gates are delayed to the 99th percentile of the register
+  arrivals rather than the latest register, which kept the skew at 69.5 ps.
 
 Open:
 
-* Leakage did not fall: 1.067 mW closed and 0.921 mW recovered at TT,
-  against 1.067 and 0.920 in release 1.0. The SRAMs' 0.90 mW is most of it
-  and is untouched by a Vt swap. The recovery spends the closed block's
-  setup slack down to its 10 ps floor, and left 0.9% SLVT against 0.7%.
-* The clock skew at SS rose from 64.7 to 70.6 ps, against an 80 ps limit.
+* r17 is not one uninterrupted `make signoff`. It built the block to GDS
+  and extracted it from a clean checkout of 47f3753, and the timing ECO then
+  stopped on a pin without access point (DRT-1231). The ECO now starts
+  again with that cell's wires removed, and the rest of the recipe ran by
+  hand in the same build folder. A clean rebuild of the release commit in
+  one piece was not run.
+* The placement moved with the netlist, and the closed block has 129 more
+  hold cells, 6 ps less setup at SS and 0.12 mW more TT power than release
+  1.1.
+* Leakage is flat: the SRAMs' 0.90 mW is most of it and no Vt swap touches
+  it.
 * The timing ECO still times the nets that it adds on wire load models
   (EST-0027), so a new net's wire is not counted when the buffer is chosen.
-  Estimating the nets on placement first stopped `repair_design` with
-  EST-0104. The ECO's 11 buffers passed sign-off in r16.
 * The DRC deck runs on 72 of the die's 357 windows, as the sign-off command
   chooses. ASAP7 has no antenna rules. The block is flat, so flat timing
   across a hierarchy does not apply.
@@ -132,8 +134,8 @@ The test command, which CI runs, is:
 It runs the function checks (`signoff run signoff/munia_me.toml --only
 lock,design,bench,mutants,coverage`) beside the flow through placement, the
 floorplan check and `signoff run --early` on the placed database. From a clean
-checkout, with an empty home folder, it took 12.0 minutes on this machine at
-commit 0ca1ce0, beside a flow run at 8 threads.
+checkout, with an empty home folder, it took 20.8 minutes on this machine at
+commit 47f3753, at the lowest priority beside a flow run at 8 threads.
 
 The release is rebuilt from a clean checkout with an empty build folder by:
 
@@ -163,6 +165,8 @@ Other targets:
 | `make check-vt-mix`, `make check-clock-tree` | Vt shares, and insertion delay and skew at SS |
 | `make own-checks` | all five own checks; `CHECK_STAGE` and `FLOW_VARIANT` pick the database |
 | `make gds` | the flow to `6_final.gds` |
+| `make pin-file` | the pin file and the frozen start DEF, from a release 1.1 build's pin placement (`PIN_SOURCE_ODB`) |
+| `make metal-eco`, `make metal-eco-signoff` | a metal-only fix from `eco/` (`METAL_ECO_PATCH`) on the recovered database, as variant `metal`, and its sign-off |
 | `make eco` | the timing ECO on the routed database with a sign-off run's parasitics (`ECO_PARASITICS`), as variant `eco` |
 | `make recovery`, `make recovery-signoff` | the Vt recovery ECO on variant `eco` with a sign-off run's parasitics (`RECOVERY_PARASITICS`), as variant `recovery`, and its sign-off |
 | `make views`, `make check-views` | the hand-off views in `build/views`, and the check that reads them back |
@@ -179,7 +183,7 @@ Other targets:
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC for each mode |
 | `flow/` | flow settings and scripts by stage, and the hand-off views |
-| `eco/` | the Vt recovery ECO |
+| `eco/` | the Vt recovery ECO, and metal-only fixes |
 | `signoff/` | sign-off configurations and the locked limits |
 | `tests/` | own checks beside sign-off, and the faults they are seen to fail on |
 | `doc/` | specification, interface, plan, integration notes |
