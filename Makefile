@@ -352,7 +352,13 @@ metal-eco:
 	  $(FLOW_BUILD)/results/asap7/munia_me/$(METAL_ECO_FROM)/6_final.sdc \
 	  $(FLOW_BUILD)/results/asap7/munia_me/$(METAL_ECO_FROM)/1_2_yosys.v $(METAL_ECO_RESULTS)/
 	cp $(FLOW_BUILD)/reports/asap7/munia_me/$(METAL_ECO_FROM)/scan_chains.txt $(METAL_ECO_REPORTS)/
-	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco
+	rm -f $(METAL_ECO_REPORTS)/metal_eco_blocked_cells.txt
+	for attempt in 1 2 3; do \
+	  blocked=$$(cat $(METAL_ECO_REPORTS)/metal_eco_blocked_cells.txt 2>/dev/null | wc -l); \
+	  $(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco_$$attempt && break; \
+	  [ $$attempt -lt 3 ] && [ $$(cat $(METAL_ECO_REPORTS)/metal_eco_blocked_cells.txt 2>/dev/null | wc -l) -gt $$blocked ] || exit 1; \
+	  echo "metal-eco: attempt $$attempt stopped on a pin without access point, starting again"; \
+	done
 	$(ORFS_METAL) do-6_report do-gds
 
 # Apply the fix's RTL and testbench patches to a copy and synthesize it

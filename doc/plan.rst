@@ -1108,10 +1108,14 @@ before the fix, removes the wires of every net whose pins changed, routes
 those nets and runs detailed routing. It stops with an error if a cell was
 added, removed, moved or resized, or if the fill changed, and it reports
 antenna violations without repairing them, because a diode is a new cell.
-The result is the variant ``metal``, which ``make metal-eco-signoff`` signs
-off with ``signoff/munia_me_metal.toml`` against the database that it started
-from. Placement, fill, pins and the clock tree are frozen there, except for
-the spare flop that becomes a new sink of the tree.
+Where the router stops on a pin without access point (DRT-1231), ``make``
+starts the stage again with the wires of that pin's cell removed as well, at
+most three times, because a second route in the same session left shorts in
+the timing ECO of run r17. The result is the variant ``metal``, which
+``make metal-eco-signoff`` signs off with ``signoff/munia_me_metal.toml``
+against the database that it started from. Placement, fill, pins and the
+clock tree are frozen there, except for the spare flop that becomes a new
+sink of the tree.
 
 Where a fix changes the function, you put its RTL and testbench changes
 beside it as patches against the repository, ``eco/NAME*.patch`` for the fix
