@@ -132,8 +132,11 @@ Release 1.2
 The plan of release 1.2 (pins fixed at release 1.1's places, spare cells and
 a metal-only ECO stage) was read against the flow before the work. The table
 gives each finding, the change that answers it and the run or check that
-covers it. Risks that the reading raised but could not show are in the
-record of the rehearsal of the metal-only stage (r17).
+covers it. Risks that the reading raised but could not show (a patch on
+the recovered block, which keeps about 13 ps of setup at SS, using a
+distant spare, the skew at the leaf that gains a flop, and the router
+moving clock trunks in the metal-only stage) are for the rehearsal of the
+metal-only stage, whose state the r17 record gives.
 
 .. list-table::
    :header-rows: 1

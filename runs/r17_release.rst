@@ -304,8 +304,43 @@ changed the placement without pins (median move 6.9 um against release
 setup at SS and 0.12 mW more TT power on the closed block. The spares
 themselves add 0.73% of cell area and 0.07 uW of leakage.
 
+Rehearsal of the metal-only stage
+---------------------------------
+
+``make metal-eco`` ran the rehearsal fix (``eco/rehearsal.tcl``) on r17's
+recovered database with its sign-off parasitics, at 4 threads, in a build
+folder of its own. The fix keeps the function. It clones the sequencer
+register ``stage3_first_x[2]`` into a spare flop on the nearest leaf of the
+clock tree and moves 5 of its 11 loads to the clone, and it rebuilds four
+gates of the sequencer (two AO22, an AO21 and an OA21 with 153 to 695 ps of
+setup slack) from spare NAND2, NOR2, AOI22 and inverter cells, moving their
+loads. The clone's SE and SI stay on its group's tie, so it is left off the
+scan chains and captures its D in shift mode too::
+
+   metal: before the fix, setup +12.1 ps, hold +11.3 ps (func, sign-off parasitics)
+   metal: spare spare_g22_flop (SDFHx1_ASAP7_75t_R) for u_sequencer/stage3_first_x\[2\]$_SDFF_PP0_, 7.8 um away
+   metal: clock leaf clknet_leaf_565_clk_regs (from clk) for spare_g22_flop, nearest sink 1.4 um away
+   metal: spare spare_g30_nand2_1 (NAND2x1_ASAP7_75t_R) for u_sequencer/_4334_, 15.5 um away
+   metal: patch applied, 45 pins moved, 6.0 s (72.3 s in all)
+   metal: 36 nets touched, 24 of them had wires
+
+The fix used one spare flop and eleven spare gates from groups 14, 22, 23
+and 30, 6.2 to 15.5 um from the gates they replace, all within the plan's
+20 um reach. The touched nets include the clock leaf that gained the flop
+and the four groups' tie nets. Detailed routing of the touched nets ran over
+the whole die at 4 threads, about 14 minutes an iteration, and held 93
+violations after its first iteration when the session ended. So the
+rehearsal has no routed database and no sign-off result: its setup and hold
+on the touched paths, the skew at the leaf that gained the flop, and
+whether the router moved clock trunks were not measured. The review's risk
+of a distant spare on the recovered block, which keeps 12.1 ps of setup at
+SS, was met here by rebuilding only gates with at least 100 ps of slack.
+
 What was not run or not met
 ---------------------------
+
+* The rehearsal of the metal-only stage did not finish routing, and did not
+  reach sign-off on ``signoff/munia_me_metal.toml``.
 
 * ``make signoff`` did not run in one piece: it stopped in the timing ECO,
   and the rest of its recipe ran by hand in the same build folder after the

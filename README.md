@@ -98,7 +98,8 @@ Release 1.2 changes these, and the function stays as it is:
   by one cell of a tie pair beside the register bridge. This is the one RTL
   change since the freeze.
 * `make metal-eco` applies a fix from `eco/` to the recovered database with
-  spare cells alone, and `signoff/munia_me_metal.toml` signs it off.
+  spare cells alone, for `signoff/munia_me_metal.toml` to sign off (its
+  rehearsal is open, below).
 * The clock gates are delayed to the 99th percentile of the register
   arrivals rather than the latest register, which kept the skew at 69.5 ps.
 
@@ -110,6 +111,10 @@ Open:
   again with that cell's wires removed, and the rest of the recipe ran by
   hand in the same build folder. A clean rebuild of the release commit in
   one piece was not run.
+* The rehearsal of `make metal-eco` (one spare flop and eleven spare gates
+  in the sequencer, function unchanged) ran on r17's recovered block but
+  did not finish detailed routing in the session, so the metal-only stage
+  has not reached SIGNOFF PASS on `signoff/munia_me_metal.toml`.
 * The placement moved with the netlist, and the closed block has 129 more
   hold cells, 6 ps less setup at SS and 0.12 mW more TT power than release
   1.1.
