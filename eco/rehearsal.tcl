@@ -1,15 +1,12 @@
 # Rehearsal fix in the sequencer
 
-# The function stays as it is. A sequencer register is cloned into a spare
-# flop, and four AND-OR gates near it are rebuilt from spare gates. The old
-# gates stay in place with their outputs unloaded.
+# Rebuild only gates of the sequencer with this much setup slack at SS (ps)
 set unit u_sequencer/
 set minimum_slack 100.0
 
 # Clone the register
-# The clone stays off the scan chains, with SE and SI on its group's tie,
-# so it captures D in shift mode too. Its twin is on a chain, so the clone
-# loads what the twin would capture.
+# The clone stays off the scan chains, with SE and SI on its group's tie, so
+# it loads D in shift mode too and no chain length changes.
 set original [register u_sequencer/stage3_first_x\[2\]]
 set clone [spare SDFH [list $original]]
 foreach pin {SE SI} {

@@ -327,20 +327,48 @@ scan chains and captures its D in shift mode too::
 The fix used one spare flop and eleven spare gates from groups 14, 22, 23
 and 30, 6.2 to 15.5 um from the gates they replace, all within the plan's
 20 um reach. The touched nets include the clock leaf that gained the flop
-and the four groups' tie nets. Detailed routing of the touched nets ran over
-the whole die at 4 threads, about 14 minutes an iteration, and held 93
-violations after its first iteration when the session ended. So the
-rehearsal has no routed database and no sign-off result: its setup and hold
-on the touched paths, the skew at the leaf that gained the flop, and
-whether the router moved clock trunks were not measured. The review's risk
-of a distant spare on the recovered block, which keeps 12.1 ps of setup at
-SS, was met here by rebuilding only gates with at least 100 ps of slack.
+and the four groups' tie nets. The stage took 35.3 minutes at 4 threads,
+33.8 of them in detailed routing, and ended with no routing violation. A
+``signoff run --only`` on ``signoff/munia_me_metal.toml`` at 4 threads,
+without the bench, mutants, coverage, gatesim, lock and faults checks,
+passed frozen, equiv, rtl, slack, clocks, routing, DRC and LVS, and failed
+only ``goals``, whose bench figures that run did not make. So the
+rehearsal has no full SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off figure
+     - Recovered
+     - After the fix
+   * - Setup at SS, ``func``
+     - +12.1 ps
+     - +12.2 ps
+   * - Hold at FF
+     - +11.3 ps
+     - +11.3 ps
+   * - Clock skew (sign-off's figure)
+     - 50.6 ps
+     - 49.9 ps
+   * - Cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     -
+     - 46
+
+The ``clock_tree`` exception for the used spare flop matched exactly one
+change. The router also changed the ends of 8 clock trunk nets (2 to 18
+segments each), which is why the frozen table keeps no wire layers. The DRC
+deck covers 72 of 357 windows, which may not hold the fix.
 
 What was not run or not met
 ---------------------------
 
-* The rehearsal of the metal-only stage did not finish routing, and did not
-  reach sign-off on ``signoff/munia_me_metal.toml``.
+* The rehearsal of the metal-only stage routed clean and passed every
+  sign-off check that was run, but had no full sign-off run, so it has no
+  SIGNOFF PASS.
 
 * ``make signoff`` did not run in one piece: it stopped in the timing ECO,
   and the rest of its recipe ran by hand in the same build folder after the

@@ -380,5 +380,5 @@ Records:
 * `r16_release.rst`: release 1.1, the clean rebuild with the corrected ECO,
   and its figures against release 1.0.
 * `r17_release.rst`: release 1.2, fixed pins, spare cells and revision
-  ties, the clock gate delay, the timing ECO's restart, and the unfinished
-  rehearsal of the metal-only stage.
+  ties, the clock gate delay, the timing ECO's restart, and the rehearsal
+  of the metal-only stage.

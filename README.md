@@ -112,9 +112,10 @@ Open:
   hand in the same build folder. A clean rebuild of the release commit in
   one piece was not run.
 * The rehearsal of `make metal-eco` (one spare flop and eleven spare gates
-  in the sequencer, function unchanged) ran on r17's recovered block but
-  did not finish detailed routing in the session, so the metal-only stage
-  has not reached SIGNOFF PASS on `signoff/munia_me_metal.toml`.
+  in the sequencer, function unchanged) routed clean on r17's recovered
+  block and passed every check of `signoff/munia_me_metal.toml` that was
+  run (setup +12.2 ps at SS, hold +11.3 ps at FF), but a full sign-off run
+  without `--only` was not made, so it has no SIGNOFF PASS.
 * The placement moved with the netlist, and the closed block has 129 more
   hold cells, 6 ps less setup at SS and 0.12 mW more TT power than release
   1.1.
