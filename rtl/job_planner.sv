@@ -37,8 +37,8 @@ module job_planner
   output logic [6:0]        word_x,
   output logic [5:0]        left_words,
   output logic [5:0]        right_words,
-  output logic [8:0]        request_enable,
-  output logic [8:0]        receive_enable
+  output logic [6:0]        request_enable,
+  output logic [6:0]        receive_enable
 );
 
   typedef enum logic [1:0] {
@@ -72,6 +72,8 @@ module job_planner
   logic               take_window;
   logic               take_empty;
   logic               take_pending;
+  logic               take_columns;
+  logic               job_end;
 
   command_t           pending;
   logic               pending_valid;
@@ -99,6 +101,7 @@ module job_planner
   logic signed [11:0] inside_end;
   logic signed [11:0] inside_first_late;
 
+  logic [9:0]         window_column_row;
   logic [9:0]         column_end;
   logic               below_any;
   logic               width_nonzero;
@@ -107,6 +110,16 @@ module job_planner
 
   logic [11:0]        width_samples;
   logic [11:0]        height_samples;
+
+  logic               column_job;
+  logic               columns_pending;
+  logic [3:0]         column_piece;
+  logic [6:0]         column_words_left;
+  logic [9:0]         piece_rows;
+  logic               piece_final;
+  logic               window_job;
+  logic               reload;
+  logic               own_columns;
 
   // Classify every queue position two cycles ahead. An entry keeps its
   // block slot while it moves up the queue, so the slot finds its class
@@ -156,6 +169,12 @@ module job_planner
   assign take_empty = candidate_found & candidate_known & candidate_empty;
   assign take_window = candidate_found & candidate_known & ~candidate_empty & (state == IDLE) & ~pending_valid;
   assign take_pending = (state == IDLE) & pending_valid;
+
+  // Load the rest of the tile's columns a piece at a time, only while no
+  // window waits, so that a later window is never held behind the whole
+  // column load of a tall tile.
+  assign take_columns = (state == IDLE) & ~pending_valid & ~candidate_found & columns_pending;
+
   assign fill_start = take_empty | take_window;
   assign fill_index = candidate;
 
@@ -213,7 +232,7 @@ module job_planner
     end else begin
       case (state)
         IDLE: begin
-          if (take_window | take_pending) begin
+          if (take_window | take_pending | take_columns) begin
             state <= SETUP;
             countdown <= 4'd7;
           end
@@ -221,7 +240,7 @@ module job_planner
         SETUP: begin
           countdown <= countdown - 4'd1;
           if (countdown == 4'd0) begin
-            if (has_window | command.tile_change) begin
+            if (has_window | command.tile_change | column_job) begin
               state <= ACTIVE;
               requesting <= 1'b1;
               offering <= 1'b1;
@@ -237,7 +256,7 @@ module job_planner
           if (job_taken) begin
             offering <= 1'b0;
           end
-          if ((request_done | ~requesting) & (job_taken | ~offering)) begin
+          if (job_end) begin
             state <= IDLE;
           end
         end
@@ -245,8 +264,39 @@ module job_planner
     end
   end
 
-  assign job_issue = (state == SETUP) & (countdown == 4'd0) & (has_window | command.tile_change);
+  assign job_end = (state == ACTIVE) & (request_done | ~requesting) & (job_taken | ~offering);
+  assign job_issue = (state == SETUP) & (countdown == 4'd0) & (has_window | command.tile_change | column_job);
   assign job_offer = offering;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      column_job <= 1'b0;
+    end else if ((state == IDLE) & (take_window | take_pending | take_columns)) begin
+      column_job <= take_columns;
+    end
+  end
+
+  // Track the column load of the current tile. A tile change starts it
+  // again from the top, and a piece moves it on once the piece has left.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      columns_pending <= 1'b0;
+      column_piece <= 4'd0;
+    end else if (job_issue & reload) begin
+      columns_pending <= height_nonzero;
+      column_piece <= 4'd0;
+    end else if (job_end & column_job) begin
+      columns_pending <= ~piece_final;
+      column_piece <= column_piece + 4'd1;
+    end
+  end
+
+  // size the next piece, 64 rows or what is left
+  always_ff @(posedge clk) begin
+    column_words_left <= {command.tile_height, 1'b0} - {column_piece, 3'd0};
+    piece_final <= (column_words_left <= 7'd8);
+    piece_rows <= (column_words_left <= 7'd8) ? {column_words_left, 3'd0} : 10'd64;
+  end
 
   // Form the tile base over five cycles, one tile number bit a cycle. Each
   // step adds the two 14-bit halves apart and carries into the upper half on
@@ -272,7 +322,7 @@ module job_planner
   assign row_pitch = command.row_pitch;
   assign tile_width = command.tile_width;
   assign tile_height = command.tile_height;
-  assign tile_change = command.tile_change;
+  assign tile_change = reload;
   assign edge_select = command.edge_select;
   assign window_slot = command.window_slot;
 
@@ -336,7 +386,7 @@ module job_planner
       rows_inside <= 6'd0;
     end
     first_row <= inside_first_late[9:0];
-    column_row <= {inside_first_late[9:3], 3'd0};
+    window_column_row <= {inside_first_late[9:3], 3'd0};
     column_end <= 10'(inside_end + 12'sd7) & 10'h3F8;
   end
 
@@ -346,22 +396,27 @@ module job_planner
   assign inside_nonzero = (rows_inside != 6'd0);
 
   always_ff @(posedge clk) begin
-    column_rows <= column_end - column_row;
+    column_row <= column_job ? {column_piece, 6'd0} : window_column_row;
+    column_rows <= column_job ? piece_rows : (column_end - window_column_row);
     below_any <= ({1'b0, rows_above} + {1'b0, rows_inside}) < 7'd48;
   end
 
+  // A window that comes before its tile's columns are complete reads its
+  // own column words first, as the window of the tile change does.
+  assign window_job = has_window & ~column_job;
+  assign reload = command.tile_change & ~column_job;
+  assign own_columns = reload | columns_pending;
+
   always_comb begin
-    request_enable[0] = command.tile_change & has_window & (rows_above != 6'd0) & width_nonzero;
-    request_enable[1] = command.tile_change & has_window & below_any & width_nonzero;
-    request_enable[2] = command.tile_change & has_window & inside_nonzero & left_words[0];
-    request_enable[3] = command.tile_change & has_window & inside_nonzero & right_words[5];
-    request_enable[4] = has_window & inside_nonzero & middle_any;
-    request_enable[5] = command.tile_change & width_nonzero;
-    request_enable[6] = command.tile_change & width_nonzero;
-    request_enable[7] = command.tile_change & height_nonzero;
-    request_enable[8] = command.tile_change & height_nonzero;
+    request_enable[0] = reload & window_job & (rows_above != 6'd0) & width_nonzero;
+    request_enable[1] = reload & window_job & below_any & width_nonzero;
+    request_enable[2] = column_job | (own_columns & window_job & inside_nonzero & left_words[0]);
+    request_enable[3] = column_job | (own_columns & window_job & inside_nonzero & right_words[5]);
+    request_enable[4] = window_job & inside_nonzero & middle_any;
+    request_enable[5] = reload & width_nonzero;
+    request_enable[6] = reload & width_nonzero;
     receive_enable = request_enable;
-    receive_enable[4] = has_window;
+    receive_enable[4] = window_job;
   end
 
 endmodule

@@ -15,7 +15,7 @@ module read_requester (
   input  logic [5:0]  window_rows,
   input  logic [9:0]  column_row,
   input  logic [9:0]  column_rows,
-  input  logic [8:0]  run_enable,
+  input  logic [6:0]  run_enable,
   output logic        job_done,
 
   input  logic        last_beat_taken,
@@ -41,7 +41,7 @@ module read_requester (
   } state_t;
 
   state_t      state;
-  logic [3:0]  run;
+  logic [2:0]  run;
   logic [9:0]  run_row;
   logic [9:0]  run_rows;
   logic [5:0]  run_x;
@@ -88,7 +88,7 @@ module read_requester (
   assign pitch = {8'd0, row_pitch};
   assign height = {tile_height, 4'd0};
   assign bottom_row = height - 10'd1;
-  assign last_run = (run == 4'd8);
+  assign last_run = (run == 3'd6);
 
   // count the beats left in the 4 KB page
   assign page_room = (span_address[7:4] == 4'hF) ? (5'd16 - {1'b0, span_address[3:0]}) : 5'd16;
@@ -99,12 +99,12 @@ module read_requester (
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      run <= 4'd0;
+      run <= 3'd0;
     end else begin
       case (state)
         IDLE: begin
           if (job_start) begin
-            run <= 4'd0;
+            run <= 3'd0;
             state <= SELECT;
           end
         end
@@ -114,7 +114,7 @@ module read_requester (
           end else if (last_run) begin
             state <= IDLE;
           end else begin
-            run <= run + 4'd1;
+            run <= run + 3'd1;
           end
         end
         BASE: begin
@@ -132,7 +132,7 @@ module read_requester (
             state <= IDLE;
           end else if (run_finished) begin
             state <= SELECT;
-            run <= run + 4'd1;
+            run <= run + 3'd1;
           end
         end
         ROW_START: begin
@@ -146,7 +146,7 @@ module read_requester (
             state <= IDLE;
           end else if (run_finished) begin
             state <= SELECT;
-            run <= run + 4'd1;
+            run <= run + 3'd1;
           end else if (emit & (span_left == {1'b0, burst_beats})) begin
             state <= ROW_START;
           end else if (emit) begin
@@ -167,59 +167,47 @@ module read_requester (
   always_ff @(posedge clk) begin
     if (state == SELECT) begin
       case (run)
-        4'd0: begin
+        3'd0: begin
           run_row <= 10'd0;
           run_rows <= 10'd1;
           run_x <= piece_x;
           run_beats <= piece_beats;
         end
-        4'd1: begin
+        3'd1: begin
           run_row <= bottom_row;
           run_rows <= 10'd1;
           run_x <= piece_x;
           run_beats <= piece_beats;
         end
-        4'd2: begin
+        3'd2: begin
           run_row <= column_row;
           run_rows <= column_rows;
           run_x <= 6'd0;
           run_beats <= 6'd1;
         end
-        4'd3: begin
+        3'd3: begin
           run_row <= column_row;
           run_rows <= column_rows;
           run_x <= tile_width - 6'd1;
           run_beats <= 6'd1;
         end
-        4'd4: begin
+        3'd4: begin
           run_row <= first_row;
           run_rows <= {4'd0, window_rows};
           run_x <= piece_x;
           run_beats <= piece_beats;
         end
-        4'd5: begin
+        3'd5: begin
           run_row <= 10'd0;
           run_rows <= 10'd1;
           run_x <= 6'd0;
           run_beats <= tile_width;
         end
-        4'd6: begin
+        default: begin
           run_row <= bottom_row;
           run_rows <= 10'd1;
           run_x <= 6'd0;
           run_beats <= tile_width;
-        end
-        4'd7: begin
-          run_row <= 10'd0;
-          run_rows <= height;
-          run_x <= 6'd0;
-          run_beats <= 6'd1;
-        end
-        default: begin
-          run_row <= 10'd0;
-          run_rows <= height;
-          run_x <= tile_width - 6'd1;
-          run_beats <= 6'd1;
         end
       endcase
     end

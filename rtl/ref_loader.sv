@@ -69,13 +69,13 @@ module ref_loader
   logic [6:0]  plan_word_x;
   logic [5:0]  plan_left_words;
   logic [5:0]  plan_right_words;
-  logic [8:0]  plan_request_enable;
-  logic [8:0]  plan_receive_enable;
+  logic [6:0]  plan_request_enable;
+  logic [6:0]  plan_receive_enable;
 
   // job on the read data side
   receive_state_t receive_state;
   logic        receive_active;
-  logic [3:0]  receive_run;
+  logic [2:0]  receive_run;
   logic [5:0]  job_tile_width;
   logic [5:0]  job_tile_height;
   logic        job_edge_select;
@@ -90,7 +90,7 @@ module ref_loader
   logic [6:0]  job_word_x;
   logic [5:0]  job_left_words;
   logic [5:0]  job_right_words;
-  logic [8:0]  job_enable;
+  logic [6:0]  job_enable;
 
   logic [7:0]  two_width;
   logic [7:0]  four_width;
@@ -98,8 +98,6 @@ module ref_loader
   logic [7:0]  bottom_piece_address;
   logic [7:0]  left_column_address;
   logic [7:0]  right_column_address;
-  logic [7:0]  right_full_address;
-  logic [9:0]  height_rows;
 
   logic        edge_start;
   logic        edge_column;
@@ -238,32 +236,30 @@ module ref_loader
   // precompute the store address of each run
   assign two_width = {1'b0, job_tile_width, 1'b0};
   assign four_width = {job_tile_width, 2'd0};
-  assign height_rows = {job_tile_height, 4'd0};
 
   always_ff @(posedge clk) begin
     top_piece_address <= {1'b0, job_piece_x, 1'b0};
     bottom_piece_address <= two_width + {1'b0, job_piece_x, 1'b0};
     left_column_address <= four_width + {1'b0, job_column_word};
     right_column_address <= four_width + {1'b0, job_tile_height, 1'b0} + {1'b0, job_column_word};
-    right_full_address <= four_width + {1'b0, job_tile_height, 1'b0};
   end
 
   // step through the runs in request order
   assign run_finished = edge_finished | assembler_finished;
-  assign last_run = (receive_run == 4'd8);
+  assign last_run = (receive_run == 3'd6);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       receive_state <= RECEIVE_IDLE;
       receive_active <= 1'b0;
-      receive_run <= 4'd0;
+      receive_run <= 3'd0;
     end else begin
       case (receive_state)
         RECEIVE_IDLE: begin
           if (job_taken) begin
             receive_state <= RECEIVE_SETTLE;
             receive_active <= 1'b1;
-            receive_run <= 4'd0;
+            receive_run <= 3'd0;
           end
         end
         RECEIVE_SETTLE: begin
@@ -276,7 +272,7 @@ module ref_loader
             receive_state <= RECEIVE_IDLE;
             receive_active <= 1'b0;
           end else begin
-            receive_run <= receive_run + 4'd1;
+            receive_run <= receive_run + 3'd1;
           end
         end
         default: begin
@@ -286,7 +282,7 @@ module ref_loader
               receive_active <= 1'b0;
             end else begin
               receive_state <= RECEIVE_SELECT;
-              receive_run <= receive_run + 4'd1;
+              receive_run <= receive_run + 3'd1;
             end
           end
         end
@@ -294,8 +290,8 @@ module ref_loader
     end
   end
 
-  assign edge_start = (receive_state == RECEIVE_SELECT) & job_enable[receive_run] & (receive_run != 4'd4);
-  assign assembler_start = (receive_state == RECEIVE_SELECT) & job_enable[receive_run] & (receive_run == 4'd4);
+  assign edge_start = (receive_state == RECEIVE_SELECT) & job_enable[receive_run] & (receive_run != 3'd4);
+  assign assembler_start = (receive_state == RECEIVE_SELECT) & job_enable[receive_run] & (receive_run == 3'd4);
 
   always_comb begin
     edge_column = 1'b0;
@@ -303,38 +299,27 @@ module ref_loader
     edge_count = {4'd0, job_piece_beats};
     edge_address = top_piece_address;
     case (receive_run)
-      4'd1: begin
+      3'd1: begin
         edge_address = bottom_piece_address;
       end
-      4'd2: begin
+      3'd2: begin
         edge_column = 1'b1;
         edge_count = job_column_rows;
         edge_address = left_column_address;
       end
-      4'd3: begin
+      3'd3: begin
         edge_column = 1'b1;
         edge_right = 1'b1;
         edge_count = job_column_rows;
         edge_address = right_column_address;
       end
-      4'd5: begin
+      3'd5: begin
         edge_count = {4'd0, job_tile_width};
         edge_address = 8'd0;
       end
-      4'd6: begin
+      3'd6: begin
         edge_count = {4'd0, job_tile_width};
         edge_address = two_width;
-      end
-      4'd7: begin
-        edge_column = 1'b1;
-        edge_count = height_rows;
-        edge_address = four_width;
-      end
-      4'd8: begin
-        edge_column = 1'b1;
-        edge_right = 1'b1;
-        edge_count = height_rows;
-        edge_address = right_full_address;
       end
       default: begin
       end
