@@ -93,18 +93,31 @@ written once all 8 of its samples have arrived, because the macro has no write
 mask. A full edge load of a 480x480 tile is 60 row beats and 960 column beats.
 
 For a tile change, the loader first reads the edge words that the window of
-that command uses, then the window's rows, then the whole edge of the tile.
-The AXI read data returns in order, so the edge words always arrive ahead of
-the rows that need them, and a row never waits for data queued behind it.
+that command uses, then the window's rows, then the tile's top and bottom
+rows. The left and right columns follow in pieces of 64 rows, each a job of
+its own, which the loader starts only when no window is waiting to be filled.
+A later window is therefore read ahead of the rest of the columns. A window
+that is filled before its tile's columns are complete reads its own column
+words first, as the window of the tile change does. A tile change abandons
+the pieces of the previous tile that have not started, because no later
+window uses that store before its next load. The AXI read data returns in
+order, so the edge words always arrive ahead of the rows that need them, and
+a row never waits for data queued behind it.
 
 Reference reads in flight
 -------------------------
 
 At 100 cycles of read latency, a single-beat read occupies its place for about
-100 cycles. The 960 column beats of a full edge load then take
-``960 x 100 / N`` cycles with ``N`` reads outstanding: about 3,000 with 32 and
-1,500 with 64. The loader keeps 64 reads outstanding, so a full edge load fits
-within one block time, behind the first window of the tile.
+100 cycles. The ``2H`` column beats of a tile then take ``2H x 100 / N``
+cycles with ``N`` reads outstanding. The loader keeps 64 reads outstanding,
+so the 960 column beats of a 480x480 tile take about 1,500 cycles, and the
+1,952 of a 48x976 tile about 3,050, more than the 2,144 cycles of a block at
+16 columns. The column load therefore never holds up a window. A piece of 64
+rows is 128 single-beat reads, so a window that becomes ready to fill waits
+for at most one piece, about 200 cycles, which the 2,144 cycles of the block
+ahead of it cover. Until the column load of a tile ends, each of its
+windows that lies at its left or right edge reads its own column words, up to
+112 single-beat reads.
 
 Throughput budget
 -----------------
@@ -113,29 +126,31 @@ Throughput budget
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Item, 8 columns
-     - Cycles a block
-     - Run of 20 blocks
-   * - Passes, 256 of 16 rows
-     - 4,096
+   * - Item, run of 20 full-range blocks
+     - 8 columns
+     - 16 columns
+   * - Passes, 256 or 128 of 16 rows a block
      - 81,920
-   * - Window writes, 96 row groups
-     - 96
+     - 40,960
+   * - Window writes, 96 row groups a block
+     - 1,920
      - 1,920
    * - First window of the run (edge words, 100 cycles, 288 beats)
-     -
+     - about 550
      - about 550
    * - Result latency of the last block
-     -
+     - 23
      - 23
    * - Total
-     - 4,192
      - about 84,410, or 4,221 a block
+     - about 43,450, or 2,173 a block
 
 The limit is 2,200 a block at 16 columns, scaled by 16 over the column count,
-so 4,400 at 8. The remaining 179 cycles a block cover tile changes, whose edge
-loads overlap the searches of the previous tile. At 16 columns the same budget
-gives 2,173 a block against 2,200.
+so 4,400 at 8. Tile changes add no cycles of their own. The window of a tile
+change reads its edge words and rows during the search before it, and the
+columns follow between later windows (Reference reads in flight), so on every
+legal tile size the passes run back to back across tile changes. The budget
+leaves 27 cycles a block at 16 columns for the block and result hand-offs.
 
 Result latency
 --------------
