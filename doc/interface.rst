@@ -272,7 +272,8 @@ There is one result per command, and results leave in command order.
      - The command had no valid candidate
    * - 9
      - ``ERROR``
-     - A read error response touched the command's reference samples
+     - An error beat came in the command's window rows or in the edge load of
+       its store (see `Reference reads`_)
    * - 15:10
      - reserved
      - 0
@@ -344,7 +345,9 @@ acknowledged like any other.
      - ``ERRORS``
      - RO
      - 15:0 read beats with an error response since the last core reset,
-       held at 0xFFFF once reached
+       held at 0xFFFF once reached. A beat is counted when the engine takes
+       it from its two-beat read buffer, which can be several hundred cycles
+       after its transfer while ``axi_rready`` is low.
    * - 0x20 to 0x3F
      - ``WEIGHT0`` to ``WEIGHT31``
      - RW
@@ -374,9 +377,12 @@ An access is a four-phase handshake on ``cfg_clk``:
 4. The engine lowers ``reg_ack``. You may raise ``reg_req`` again from the
    next edge of ``cfg_clk``.
 
-``ID`` is answered by the configuration side alone. Every other access crosses
-to the core clock and back, and takes about 4 cycles of ``cfg_clk`` and 6 of
-``clk``.
+``ID`` is answered by the configuration side alone, and its ``reg_ack`` rises
+2 cycles of ``cfg_clk`` after the edge that first samples ``reg_req`` high.
+Every other access crosses to the core clock and back, and its ``reg_ack``
+rises within 6 cycles of ``cfg_clk`` and 5 of ``clk`` after that edge, unless
+the core is in reset or is still finishing an access that a configuration
+reset abandoned.
 
 Reference reads
 ---------------
@@ -391,15 +397,16 @@ A beat with ``axi_rresp`` of SLVERR or DECERR (bit 1 set) is used as returned.
 It increments ``ERRORS``. If it belongs to a command's own window rows, that
 command's result has ``ERROR`` set. If it belongs to a tile edge load, every
 command whose window is filled from that edge store afterwards, up to the
-store's next load, has ``ERROR`` set, so the first result to carry the flag
-depends on timing.
+store's next load, has ``ERROR`` set, whether or not the window is padded, so
+the first result to carry the flag depends on timing.
 
 Throughput and latency
 ----------------------
 
 With ``cmd_`` and ``blk_`` always valid, results taken at once and the memory
 above, a block takes at most 2,200 cycles at 16 columns (4,400 at 8), averaged
-over a run of 20 blocks that crosses four tile edges.
+over a run of 20 blocks that crosses four tile edges, where every block has its
+full 64x32 range and the tiles are of any legal size.
 
 A block's last reference read is the cycle in which its search reads the last
 row of its window. In that cycle the block's slot in the block buffer is
@@ -413,7 +420,10 @@ Flow control
 
 * ``cmd_ready`` is high while fewer than three commands are held. A command
   is held from its transfer until its search has read the last row of its
-  window, or until it has been retired without a search.
+  window, or until it has been retired without a search. With three held,
+  ``cmd_ready`` rises in the cycle in which the oldest releases its block
+  slot (for a search, its last reference read), two cycles before
+  ``blk_ready`` can rise.
 * ``blk_ready`` is high while the block buffer can take a row. It holds four
   blocks and two more rows.
 * ``axi_rready`` falls while the engine writes edge samples, reads padding
@@ -436,14 +446,18 @@ Register write against commands
   being searched, and one search never mixes two values of a register.
 
 Back-to-back commands on one tile
-  They share the tile's edge samples, which are loaded once. Each command
-  reads its own window, even where windows overlap.
+  They share the tile's edge samples, which are loaded once. A window that
+  needs left or right padding and is filled before the tile's left and right
+  columns are complete also reads the column words that it uses before its
+  rows, as the first window does. Each command reads its own window, even
+  where windows overlap.
 
 Tile change
   A command whose tile differs from the previous command's, the first command
   after a core reset, and the first command after a geometry write all load
-  the tile edges again before their window is filled. Searches of the previous
-  tile continue meanwhile, and results keep command order.
+  the tile edges again, the words that their window uses before its rows and
+  the rest after them. Searches of the previous tile continue meanwhile, and
+  results keep command order.
 
 Result back-pressure
   While ``res_ready`` is low, at most two results wait (the one on
@@ -452,10 +466,13 @@ Result back-pressure
   blocks keep arriving until their buffers are full.
 
 Empty and clipped ranges
-  Only valid candidates compete. An empty command retires in its turn, after
-  its 16 block rows have arrived, and reads no window rows. If it is a tile
-  change, it loads the tile edges, unless another tile change follows before
-  the loader reaches it. No result depends on that load.
+  Only valid candidates compete. An empty command reads no window rows and
+  retires in its turn, once its 16 block rows have arrived, the search before
+  it has read its last row, and the waiting results and the searches in
+  progress number fewer than two, as for a search (see Result back-pressure).
+  It releases its block slot as it retires. If it is a tile change, it loads
+  the tile edges, unless another tile change follows before the loader reaches
+  it. No result depends on that load.
 
 Reads and 4 KB pages
   A row that would cross a 4 KB boundary is read as two bursts.
@@ -477,18 +494,23 @@ Core reset, ``rst_n``
   outstanding read. The RW
   registers and ``ERRORS`` return to 0. ``rst_n`` is also the reset of the far
   ends of the west, north and east ports (``ARESETn`` of the AXI port), which
-  must drop their own transfers from E0. After D2 the ports accept transfers
-  again, the first command counts as command 0 and the first block as block 0.
+  must drop their own transfers from E0. ``cmd_ready`` and ``blk_ready`` are
+  high in the cycle after D2, so the first transfer can complete at D3. The
+  first command after the reset counts as command 0 and the first block as
+  block 0.
   An access other than a read of ``ID`` waits while the core is in reset and
   completes after D2. Commands sent before software has written the registers
   again are searched with the reset values.
-  A write in progress when the core reset begins may or may not take effect.
+  A write acknowledged before E2 is undone by the reset, one requested after
+  E2 waits and takes effect after D2, and one in progress at E2 may or may not
+  take effect.
 
 Configuration reset, ``cfg_rst_n``
   From E2 of ``cfg_clk``, ``reg_ack`` is low and the access in progress is
   abandoned. A write in progress may or may not take effect, and its
   acknowledgement is not given. The registers, the commands and the searches
-  are not affected. A request raised from the first cycle after D2 is
+  are not affected. A request that is still high at D2 is taken as a new
+  access. That access, like one raised from the first cycle after D2, is
   completed once the core side of the abandoned access has finished.
 
 Scan
