@@ -4,7 +4,10 @@ Munia-ME design review
 The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. They worked concrete cases
 through it and reported only faults that they could show. A second reading of
-the plan against the requirements gave cases S1 to S4. The table gives each
+the plan against the requirements gave cases S1 to S4. Later changes of the
+architecture were reviewed the same way: the spare cells and fixed pins of
+release 1.2 gave M1 to M7, and the column load in pieces of release 1.3 gave
+L1 to L7. The table gives each
 failing case, its severity, the fix that the specification and design carry,
 and the testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -202,3 +205,56 @@ metal-only stage, whose state the r17 record gives.
      - RTL change after the freeze: each bit is a tie cell of its own
        (``rtl/revision_bit.sv``), and the spare step gives it a tie pair.
      - ``+test=writes`` (the ID read), and the floorplan check
+   * - L1
+     - A 48x976 tile at 16 columns, 20 full-range blocks over five tiles. A
+       tile change's job holds the next window until its 1,952 single-beat
+       column reads have been issued, about 3,700 cycles, so the run takes
+       2,246 cycles a block, and 2,564 when the tile changes come first.
+     - high
+     - The columns are loaded in pieces of 64 rows, each started only while
+       no window waits, and a window filled before they are complete reads
+       its own column words first.
+     - ``tall_tile`` at 16 and 8 columns (``make bench-16``), ``workload``
+   * - L2
+     - An empty command's tile change, if it waited like a piece, would let
+       the next window of that tile pad from the other tile's store.
+     - high
+     - A pending tile change is loaded ahead of any later window, as before.
+     - ``edges`` (an empty tile change, then padded windows of that tile)
+   * - L3
+     - A piece that read the live geometry registers would load a later
+       frame's samples after a geometry write.
+     - medium
+     - A piece takes the register copies of its tile's last command.
+     - ``writes``
+   * - L4
+     - An error beat in a piece or in a window's own column words, marked
+       against the latest tile change's store rather than the piece's, would
+       flag the next tile's commands.
+     - medium
+     - The read data side marks each error beat against its job's store and
+       clears the mark when it takes that store's next tile change. The
+       interface document says that a window's own column words count as an
+       edge load.
+     - ``memory``
+   * - L5
+     - The interface document said that the edges are loaded before the
+       window and loaded once, which the reads no longer show.
+     - medium
+     - Requests that meet gives the new order and the window's own column
+       words.
+     - ``tall_tile``
+   * - L6
+     - Empty commands take a window slot, so a command behind one can wait
+       for a slot while the other stays unused.
+     - low
+     - None. The cost falls outside full-range runs, which the throughput
+       limit covers.
+     - none
+   * - L7
+     - With the reset value of ``TILE_SIZE`` (W and H of 0), a zero-length
+       run would be issued as a 256-beat burst.
+     - low
+     - None needed. Every run of a tile's rows or columns needs a nonzero
+       width or height, so no zero-length read is issued.
+     - not covered by a run

@@ -395,10 +395,11 @@ crosses a 4 KB boundary. No other read size or burst type is issued.
 
 A beat with ``axi_rresp`` of SLVERR or DECERR (bit 1 set) is used as returned.
 It increments ``ERRORS``. If it belongs to a command's own window rows, that
-command's result has ``ERROR`` set. If it belongs to a tile edge load, every
-command whose window is filled from that edge store afterwards, up to the
-store's next load, has ``ERROR`` set, whether or not the window is padded, so
-the first result to carry the flag depends on timing.
+command's result has ``ERROR`` set. If it belongs to a tile edge load, or to
+column words that a window reads for itself, every command whose window is
+filled from that edge store afterwards, up to the store's next load, has
+``ERROR`` set, whether or not the window is padded, so the first result to
+carry the flag depends on timing.
 
 Throughput and latency
 ----------------------

@@ -98,9 +98,15 @@ rows. The left and right columns follow in pieces of 64 rows, each a job of
 its own, which the loader starts only when no window is waiting to be filled.
 A later window is therefore read ahead of the rest of the columns. A window
 that is filled before its tile's columns are complete reads its own column
-words first, as the window of the tile change does. A tile change abandons
-the pieces of the previous tile that have not started, because no later
-window uses that store before its next load. The AXI read data returns in
+words first, as the window of the tile change does. A piece takes its addresses
+from the register copies of the tile's last command, so a later geometry
+write does not reach it. An empty command's tile change is loaded ahead of
+any later window. Every tile change starts the column load again for its
+own store and drops the pieces of the previous tile that have not started,
+because no later window uses that store before its next load. The read data
+side marks an error beat against the store of the job that it belongs to,
+whether that job is a tile change, a piece or a window's own column words,
+and clears the mark when it takes the next tile change of that store. The AXI read data returns in
 order, so the edge words always arrive ahead of the rows that need them, and
 a row never waits for data queued behind it.
 
