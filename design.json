@@ -69,7 +69,7 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
-      "+test=full_range",
+      "+test=corners",
       "+test=random +seed=1",
       "+test=random +seed=7",
       "+test=edges",

@@ -17,6 +17,7 @@ module munia_me_tb;
   int    watchdog_cycles;
   bit    flow_checks;
   bit    track_block_ready;
+  bit    block_port_filler;
 
   logic         clk;
   logic         cfg_clk;
@@ -439,9 +440,148 @@ module munia_me_tb;
       note($sformatf("%0d commands taken while a register write was under way", commands_during_write));
   endtask
 
+  // runs with the ports held full
+
+  // Block rows that follow the run's own blocks keep blk_valid high, so every slot release shows as a
+  // rise of blk_ready.
+  task automatic fill_block_port(geometry_t geometry, int tile);
+    block_port_filler = 1;
+    for (int n = 0; n < 6; n++)
+      block_queue.push_back('{reference_block(geometry, tile, 16 * n, 64, 2), 0, 0});
+  endtask
+
+  task automatic track_slot_releases();
+    block_ready_rises.delete();
+    block_port_filled = 0;
+    track_block_ready = 1;
+  endtask
+
+  // Count from the first command's transfer to the edge at which the last result's res_valid is
+  // first seen high, and take the latency of each result from the rise of blk_ready two cycles
+  // after its block's last reference read.
+  task automatic measure_full_ports(int blocks, output int total_cycles, output int worst_latency);
+    int latency;
+    while (results_received < blocks) settle();
+    track_block_ready = 0;
+
+    total_cycles = result_present_cycle[blocks - 1] - first_accept_cycle;
+    note($sformatf("%0d results in %0d cycles from the first command's transfer", blocks, total_cycles));
+
+    if (block_ready_rises.size() != blocks)
+      fail($sformatf("blk_ready rose %0d times while held full, expected one rise for each of %0d blocks",
+                     block_ready_rises.size(), blocks));
+    worst_latency = 0;
+    for (int n = 0; n < blocks; n++) begin
+      latency = result_present_cycle[n] - block_ready_rises[n] + 2;
+      if (latency <= 0) fail($sformatf("result %0d was presented before its slot was released", n));
+      if (latency > worst_latency) worst_latency = latency;
+    end
+  endtask
+
+  // A full range reads no sample outside the tile, so no candidate is skipped or padded.
+  function automatic bit range_inside(command_t fields, geometry_t geometry);
+    int x;
+    int y;
+    x = range_origin_x(fields);
+    y = range_origin_y(fields);
+    return x >= 0 && y >= 0 && x + RangeWidth + 15 <= geometry.width && y + RangeHeight + 15 <= geometry.height;
+  endfunction
+
   // workload
 
   task automatic test_workload();
+    localparam int Tiles = 5;
+    localparam int PerTile = 4;
+    localparam int Blocks = Tiles * PerTile;
+    geometry_t frame;
+    int weights [Tiles] = '{96, 160, 64, 224, 128};
+    int tile_changes;
+    int last_tile;
+    int total_cycles;
+    int worst_latency;
+
+    // tiles 8 to 15 of the second tile row, so tile t lies at REF_BASE + 480 t
+    frame = shape(480, 480, FrameBase + 32'(480 * FrameWidth - 8 * 480), FrameWidth, 480);
+    note("phase 1: registers for tile row 1 of a 3840x1920 frame, 480x480 tiles");
+    set_geometry(frame);
+    for (int t = 0; t < Tiles; t++) set_weight(9 + t, weights[t]);
+
+    // Each tile is crossed from a block at its left edge to one at its right edge, so every tile
+    // change moves the run across the edge shared with the next tile. The first and last ranges
+    // of tile 9 touch its top-left and bottom-right corners.
+    note($sformatf("phase 2: %0d full-range blocks over tiles 9 to 13, ports held full", Blocks));
+    track_slot_releases();
+    tile_changes = 0;
+    last_tile = -1;
+    for (int t = 0; t < Tiles; t++) begin
+      for (int n = 0; n < PerTile; n++) begin
+        command_item_t item;
+        command_t fields;
+        int tile;
+        int bx;
+        int by;
+        int cx;
+        int cy;
+        int motion_x;
+        int motion_y;
+        tile = 9 + t;
+        case (n)
+          0: begin
+            bx = 2 + t % 2;
+            by = 1 + 6 * t;
+            cx = 4 * t;
+            cy = 3 * t;
+          end
+          1: begin
+            bx = 8 + 2 * t;
+            by = 14 + t;
+            cx = 5 * t - 20;
+            cy = 2 * t - 6;
+          end
+          2: begin
+            bx = 20 - t;
+            by = 22 - 3 * t;
+            cx = 24 - 6 * t;
+            cy = 10 - 5 * t;
+          end
+          default: begin
+            bx = 27 - t % 2;
+            by = 27 - 5 * t;
+            cx = 1 - 4 * t;
+            cy = 17 - 9 * t;
+          end
+        endcase
+        motion_x = $urandom_range(0, 24) - 12;
+        motion_y = $urandom_range(0, 12) - 6;
+        item = command(tile, bx, by, cx, cy);
+        fields = command_t'(item.data);
+
+        // check the choice before it is sent
+        if (!range_inside(fields, frame))
+          fail($sformatf("block (%0d,%0d) center (%0d,%0d) of tile %0d is not a full range", bx, by, cx, cy, tile));
+        if (last_tile >= 0 && tile != last_tile) begin
+          if (tile != last_tile + 1) fail($sformatf("tile %0d follows tile %0d, which is not its neighbour",
+                                                    tile, last_tile));
+          tile_changes++;
+        end
+        last_tile = tile;
+
+        issue(item, reference_block(frame, tile, 16 * bx + cx + motion_x, 16 * by + cy + motion_y, 2));
+      end
+    end
+    if (tile_changes != 4) fail($sformatf("the run crosses %0d tile edges, expected 4", tile_changes));
+    fill_block_port(frame, 14);
+
+    measure_full_ports(Blocks, total_cycles, worst_latency);
+    summary();
+    $display("FIGURE block_cycles %0d", (total_cycles + Blocks - 1) / Blocks);
+    $display("FIGURE columns %0d", columns);
+    $display("FIGURE result_latency %0d", worst_latency);
+  endtask
+
+  // tile changes at corners
+
+  task automatic test_corners();
     geometry_t frame;
     int corner_x [5] = '{0, 29, 0, 29, 0};
     int corner_y [5] = '{0, 0, 29, 29, 0};
@@ -449,11 +589,8 @@ module munia_me_tb;
     int center_y [5] = '{4, 2, -3, 0, 0};
     int weights [5] = '{96, 160, 64, 224, 128};
     int total_cycles;
-    int block_cycles;
-    int latency;
     int worst_latency;
 
-    // tiles 8 to 15 of the second tile row, so tile t lies at REF_BASE + 480 t
     frame = shape(480, 480, FrameBase + 32'(480 * FrameWidth - 8 * 480), FrameWidth, 480);
     note("phase 1: registers for tile row 1 of a 3840x1920 frame, 480x480 tiles");
     set_geometry(frame);
@@ -461,7 +598,7 @@ module munia_me_tb;
 
     // each tile starts at a corner that needs edge rows and columns, then moves along the row
     note("phase 2: 20 blocks over tiles 9 to 13, ports held full");
-    track_block_ready = 1;
+    track_slot_releases();
     for (int t = 0; t < 5; t++) begin
       for (int n = 0; n < 4; n++) begin
         int bx;
@@ -480,107 +617,12 @@ module munia_me_tb;
               reference_block(frame, 9 + t, 16 * bx + cx + motion_x, 16 * by + cy + motion_y, 2));
       end
     end
+    fill_block_port(frame, 14);
 
-    // keep the block port full
-    for (int n = 0; n < 6; n++)
-      block_queue.push_back('{reference_block(frame, 14, 16 * n, 64, 2), 0, 0});
-
-    while (results_received < 20) settle();
-    track_block_ready = 0;
-
-    total_cycles = result_transfer_cycle[19] - first_accept_cycle;
-    block_cycles = (total_cycles + 19) / 20;
-    note($sformatf("20 results in %0d cycles from the first acceptance", total_cycles));
-
-    // measure latency from each slot release
-    if (block_ready_rises.size() != 20)
-      fail($sformatf("blk_ready rose %0d times while held full, expected one rise for each of 20 blocks",
-                     block_ready_rises.size()));
-    worst_latency = 0;
-    for (int n = 0; n < 20; n++) begin
-      latency = result_present_cycle[n] - block_ready_rises[n] + 2;
-      if (latency <= 0) fail($sformatf("result %0d was presented before its slot was released", n));
-      if (latency > worst_latency) worst_latency = latency;
-    end
+    measure_full_ports(20, total_cycles, worst_latency);
     summary();
-    $display("FIGURE block_cycles %0d", block_cycles);
-    $display("FIGURE columns %0d", columns);
-    $display("FIGURE result_latency %0d", worst_latency);
-  endtask
-
-  // full ranges across tiles
-
-  // A full range reads no sample outside the tile, so no candidate is skipped or padded.
-  function automatic bit range_inside(command_t fields, geometry_t geometry);
-    int x;
-    int y;
-    x = range_origin_x(fields);
-    y = range_origin_y(fields);
-    return x >= 0 && y >= 0 && x + RangeWidth + 15 <= geometry.width && y + RangeHeight + 15 <= geometry.height;
-  endfunction
-
-  task automatic test_full_range();
-    localparam int Tiles = 5;
-    localparam int PerTile = 2;
-    localparam int Blocks = Tiles * PerTile;
-    geometry_t frame;
-    int weights [Tiles] = '{80, 192, 48, 256, 112};
-    int tile_changes;
-    int last_tile;
-    int total_cycles;
-    int block_cycles;
-
-    frame = shape(480, 480, FrameBase + 32'(480 * FrameWidth - 8 * 480), FrameWidth, 480);
-    note("phase 1: registers for tile row 1 of a 3840x1920 frame, 480x480 tiles");
-    set_geometry(frame);
-    for (int t = 0; t < Tiles; t++) set_weight(9 + t, weights[t]);
-
-    // Each tile takes a block near its left edge, then one near its right edge, so every tile
-    // change moves the run across the edge shared with the next tile. The two blocks of tile 9
-    // put their ranges against its top-left and bottom-right corners.
-    note($sformatf("phase 2: %0d full-range blocks over tiles 9 to 13, ports held full", Blocks));
-    tile_changes = 0;
-    last_tile = -1;
-    for (int t = 0; t < Tiles; t++) begin
-      for (int n = 0; n < PerTile; n++) begin
-        command_item_t item;
-        command_t fields;
-        int tile;
-        int bx;
-        int by;
-        int cx;
-        int cy;
-        int motion_x;
-        int motion_y;
-        tile = 9 + t;
-        bx = (n == 0) ? 2 + t % 2 : 27 - t % 2;
-        by = (n == 0) ? 1 + 6 * t : 27 - 5 * t;
-        cx = (n == 0) ? 4 * t : 1 - 4 * t;
-        cy = (n == 0) ? 3 * t : 17 - 9 * t;
-        motion_x = $urandom_range(0, 24) - 12;
-        motion_y = $urandom_range(0, 12) - 6;
-        item = command(tile, bx, by, cx, cy);
-        fields = command_t'(item.data);
-
-        // check the choice before it is sent
-        if (!range_inside(fields, frame))
-          fail($sformatf("block (%0d,%0d) center (%0d,%0d) of tile %0d is not a full range", bx, by, cx, cy, tile));
-        if (tile != last_tile && last_tile >= 0) tile_changes++;
-        last_tile = tile;
-
-        issue(item, reference_block(frame, tile, 16 * bx + cx + motion_x, 16 * by + cy + motion_y, 2));
-      end
-    end
-    if (tile_changes != 4) fail($sformatf("the run crosses %0d tile edges, expected 4", tile_changes));
-
-    while (results_received < Blocks) settle();
-
-    // count from the first acceptance, as the workload does
-    total_cycles = result_transfer_cycle[Blocks - 1] - first_accept_cycle;
-    block_cycles = (total_cycles + Blocks - 1) / Blocks;
-    note($sformatf("%0d results in %0d cycles from the first acceptance", Blocks, total_cycles));
-    summary();
-    $display("FIGURE block_cycles_full_range %0d", block_cycles);
+    $display("FIGURE block_cycles_corners %0d", (total_cycles + 19) / 20);
+    $display("FIGURE result_latency_corners %0d", worst_latency);
   endtask
 
   // random commands
@@ -1349,6 +1391,7 @@ module munia_me_tb;
     next_tag = 1;
     flow_checks = 0;
     track_block_ready = 0;
+    block_port_filler = 0;
     core_samples = 3'b111;
     config_samples = 3'b111;
     core_e0_cycle = 0;
@@ -1394,7 +1437,7 @@ module munia_me_tb;
 
     case (test_name)
       "workload": test_workload();
-      "full_range": test_full_range();
+      "corners": test_corners();
       "random": test_random();
       "edges": test_edges();
       "writes": test_writes();
@@ -1409,7 +1452,7 @@ module munia_me_tb;
 
     wait_results("end of run");
     check_error_count();
-    if (block_queue.size() != 0 && test_name != "workload") fail("block rows were left unsent");
+    if (block_queue.size() != 0 && !block_port_filler) fail("block rows were left unsent");
     if (!bench_failed) $display("BENCH PASS");
     $finish;
   end
