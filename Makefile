@@ -147,9 +147,19 @@ mutants:
 function:
 	signoff run signoff/munia_me.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
-# Continuous integration: the function checks beside the flow through placement
+# Tall-tile run at 16 and 8 columns. The sign-off bench builds the design at
+# its default of 8 columns and may not override a parameter, so the script
+# compiles a copy of the top with the default changed.
+TALL_TILE_COLUMNS ?= 16 8
+
+.PHONY: bench-16
+bench-16:
+	tests/bench/tall_tile.sh $(TALL_TILE_COLUMNS)
+
+# Continuous integration: the function checks and the tall-tile run beside the
+# flow through placement
 ci:
-	$(MAKE) --no-print-directory -j 2 function flow-ci
+	$(MAKE) --no-print-directory -j 2 function flow-ci bench-16
 
 # Own checks beside sign-off
 # CHECK_STAGE picks the database: 3_place, 4_cts, 5_1_grt or 6_final. The

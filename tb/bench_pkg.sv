@@ -101,6 +101,17 @@ package bench_pkg;
     endfunction
   endclass
 
+  // The frame pattern at every base, for runs whose registers name another region
+  class frame_image extends bench_image;
+    function new(int generation = 0);
+      super.new(generation);
+    endfunction
+
+    virtual function logic [7:0] read_byte(logic [31:0] address);
+      return super.read_byte({FrameBase[31:28], address[27:0]});
+    endfunction
+  endclass
+
   bench_image current_image;
 
   // error responses by address

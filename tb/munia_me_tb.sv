@@ -625,6 +625,90 @@ module munia_me_tb;
     $display("FIGURE result_latency_corners %0d", worst_latency);
   endtask
 
+  // tall tile
+
+  // One order of the tall-tile run from a clean start. The count runs from the first command's
+  // transfer to the edge at which res_valid of the 20th result is first seen high.
+  task automatic tall_tile_order(string name, int tiles [20], output int total_cycles, output int worst_latency);
+    frame_image textured;
+    geometry_t tall;
+
+    note($sformatf("order %s: reset of both domains, then registers for 48x976 tiles", name));
+    flow_checks = 0;
+    #(0.2 * period_ns);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    power_up();
+    textured = new(0);
+    current_image = textured;
+    tall = shape(48, 976, BlackBase, 3840, 48);
+    write_register(RegTileSize, 32'h003D_0003);
+    write_register(RegRefBase, tall.ref_base);
+    write_register(RegRowPitch, tall.row_pitch);
+    write_register(RegTilePitch, tall.tile_pitch);
+    foreach (tiles[n]) set_weight(tiles[n], 40 + 3 * tiles[n]);
+
+    // every candidate of a range 16 pixels left of column 0 is valid on a tile 48 wide
+    note($sformatf("order %s: 20 full ranges, ports held full", name));
+    track_slot_releases();
+    next_tag = 0;
+    foreach (tiles[n]) begin
+      command_item_t item;
+      int by;
+      int valid;
+      by = (7 * n) % 61;
+      item = command(tiles[n], 1, by, 0, 0);
+
+      // check the choice before it is sent
+      valid = valid_candidates(command_t'(item.data), tall);
+      if (valid != RangeWidth * RangeHeight)
+        fail($sformatf("command %0d on tile %0d has %0d valid candidates, expected %0d", n, tiles[n], valid,
+                       RangeWidth * RangeHeight));
+      issue(item, reference_block(tall, tiles[n], 16 + $urandom_range(0, 24) - 12,
+                                  16 * by + $urandom_range(0, 12) - 6, 2));
+    end
+    fill_block_port(tall, tiles[19]);
+
+    measure_full_ports(20, total_cycles, worst_latency);
+    wait_results($sformatf("order %s", name));
+    check_error_count();
+    summary();
+    $display("FIGURE tall_tile_%s_cycles %0d", name, total_cycles);
+    $display("FIGURE tall_tile_%s_block_cycles %0.1f", name, real'(total_cycles) / 20.0);
+    $display("FIGURE tall_tile_%s_result_latency %0d", name, worst_latency);
+  endtask
+
+  // Order A takes four blocks on each tile, order B one on each of the first four tiles and
+  // sixteen on the last. Both orders are measured before either is judged.
+  task automatic test_tall_tile();
+    int tiles [5] = '{3, 10, 17, 24, 31};
+    int order_a [20];
+    int order_b [20];
+    int cycles [2];
+    int latency [2];
+    string names [2] = '{"a", "b"};
+    int limit;
+
+    foreach (order_a[n]) order_a[n] = tiles[n / 4];
+    foreach (order_b[n]) order_b[n] = tiles[(n < 4) ? n : 4];
+    tall_tile_order(names[0], order_a, cycles[0], latency[0]);
+    tall_tile_order(names[1], order_b, cycles[1], latency[1]);
+    $display("FIGURE columns %0d", columns);
+
+    // hold both orders to the throughput limit, scaled by 16 over the column count
+    limit = 20 * 2200 * 16 / columns;
+    for (int n = 0; n < 2; n++) begin
+      if (cycles[n] > limit)
+        note($sformatf("order %s took %0d cycles for 20 blocks (%0.1f a block), over %0d a block at %0d columns",
+                       names[n], cycles[n], real'(cycles[n]) / 20.0, limit / 20, columns));
+      if (latency[n] > 29)
+        note($sformatf("order %s: a result came %0d cycles after its block's last reference read", names[n],
+                       latency[n]));
+    end
+    if (cycles[0] > limit || cycles[1] > limit) fail("the tall tile misses the throughput limit");
+    if (latency[0] > 29 || latency[1] > 29) fail("the tall tile misses the result latency limit");
+  endtask
+
   // random commands
 
   task automatic random_weights(int count);
@@ -1430,7 +1514,7 @@ module munia_me_tb;
     join_none
 
     current_image = new(0);
-    watchdog_cycles = (test_name == "memory") ? 400000 : 150000;
+    watchdog_cycles = (test_name == "memory" || test_name == "tall_tile") ? 400000 : 150000;
     $display("test %s, clk %.3f ns, cfg_clk %.3f ns, seed %0d", test_name, period_ns, cfg_period_ns, seed);
     power_up();
     check_identity();
@@ -1438,6 +1522,7 @@ module munia_me_tb;
     case (test_name)
       "workload": test_workload();
       "corners": test_corners();
+      "tall_tile": test_tall_tile();
       "random": test_random();
       "edges": test_edges();
       "writes": test_writes();
