@@ -639,6 +639,8 @@ module munia_me_tb;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     power_up();
+
+    // REF_BASE names the black region, so lay the frame pattern over it to give the searches texture
     textured = new(0);
     current_image = textured;
     tall = shape(48, 976, BlackBase, 3840, 48);
