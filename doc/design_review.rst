@@ -52,7 +52,7 @@ and the testbench run (``+test=NAME``) or flow run that covers it.
      - The loader reads the edge words of the window first, then the window
        rows, then the rest of the edge. A column word is written once its 8
        samples are in.
-     - ``memory``, ``workload``
+     - ``memory``, ``corners``
    * - R5
      - A weight write lands between two passes of one block, so one search
        mixes two weights. The same holds for geometry writes during a fill.
@@ -243,7 +243,7 @@ metal-only stage, whose state the r17 record gives.
      - medium
      - Requests that meet gives the new order and the window's own column
        words.
-     - ``tall_tile``
+     - no run checks the order of the reads
    * - L6
      - Empty commands take a window slot, so a command behind one can wait
        for a slot while the other stays unused.

@@ -405,9 +405,11 @@ Throughput and latency
 ----------------------
 
 With ``cmd_`` and ``blk_`` always valid, results taken at once and the memory
-above, a block takes at most 2,200 cycles at 16 columns (4,400 at 8), averaged
-over a run of 20 blocks that crosses four tile edges, where every block has its
-full 64x32 range and the tiles are of any legal size.
+above, a block takes at most 2,200 cycles at 16 columns (4,400 at 8). The
+figure is averaged over a run of 20 blocks that crosses four tile edges, in
+which every block has all 2,048 candidates of its range valid, on tiles of any
+legal size that allows such blocks (at least 48 samples wide). It is counted
+from the transfer of the first command to that of the 20th result.
 
 A block's last reference read is the cycle in which its search reads the last
 row of its window. In that cycle the block's slot in the block buffer is
