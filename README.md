@@ -139,7 +139,8 @@ The test command, which CI runs, is:
 
 It runs the function checks (`signoff run signoff/munia_me.toml --only
 lock,design,bench,mutants,coverage`) beside the flow through placement, the
-floorplan check and `signoff run --early` on the placed database. From a clean
+floorplan check and `signoff run --early` on the placed database, and the
+testbench's tall-tile run at 16 and 8 columns (`make bench-16`). From a clean
 checkout, with an empty home folder, it took 20.8 minutes on this machine at
 commit 47f3753, at the lowest priority beside a flow run at 8 threads.
 
@@ -160,6 +161,7 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make bench`, `make mutants`, `make function` | testbench runs, mutants and the function checks through `signoff` |
+| `make bench-16` | the testbench's `tall_tile` run on a copy of the design at 16 columns, and at 8; the sign-off bench builds only the default of 8 |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt` | flow stages in `build/flow` |
 | `make check-floorplan` | floorplan, pin, macro and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
