@@ -17,8 +17,8 @@ keep = ["logic", "ports", "placement", "pins", "pin_order", "outline", "clock_tr
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 reason = "the recovery swaps cells between Vt flavors of the same footprint, so no cell moves and no net is routed again"
 
-# TT leakage below the closed block's, 1.0711 mW (leakage_power_mw of the
-# sign-off run on the ECO database of run r17, release 1.2: 1.07117 mW)
+# TT leakage below the closed block's, 1.0704 mW (leakage_power_mw of the
+# sign-off run on the ECO database of run r18, release 1.3: 1.07047 mW)
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.0711
+max = 1.0704
