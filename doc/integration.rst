@@ -8,8 +8,8 @@ rows over a 128-bit AXI4 read port on its north edge and sends results to the
 refinement engine on its east edge. Clocks, resets, scan and the register port
 enter on the south edge. The core runs at 1.0 GHz on ``clk`` and the register
 port at 250 MHz on ``cfg_clk``. What the ports do is specified in *Munia-ME
-interface*. The measured figures are those of release 1.2, the recovered database of
-run r17, and they stand in `Measured figures`_.
+interface*. The measured figures are those of release 1.3, the recovered database of
+run r18, and they stand in `Measured figures`_.
 
 Placement
 ---------
@@ -57,10 +57,10 @@ Clocks
 
 The ``clk`` tree reaches the registers through LVT buffers and cloned clock
 gates. Each SRAM clock pin hangs on a buffer of its own one tree level above
-the registers around it, so the SRAMs are clocked 12 to 44 ps before those
+the registers around it, so the SRAMs are clocked ahead of those
 registers. A chain of ``BUFx2`` cells ahead of the ``cfg_clk`` root aligns its
 mean register arrival with that of ``clk``, and on extracted wires ``cfg_clk``
-lands 24 ps after ``clk`` at SS (run r17).
+lands 40 ps after ``clk`` at SS (run r18).
 
 To match the neighbors, the specification limits the insertion delay of
 ``clk`` to 350 ps at SS at each register and SRAM clock pin, and its skew to
@@ -195,7 +195,8 @@ buffers). Note these caveats before you use the block's figures:
 Spare cells and revision
 ------------------------
 
-From release 1.2 the block carries 59 groups of spare cells for a metal-only
+From release 1.2 the block carries about 60 groups of spare cells (58 in
+release 1.3) for a metal-only
 fix, spread on a grid of about 18 um, denser over the control units than over
 the SAD array and the aligner. Each group holds an ``INVx1``, two ``NAND2x1``,
 a ``NOR2x1``, an ``AOI22x1``, an ``XNOR2x2``, a ``BUFx4f`` and an ``SDFHx1``
@@ -255,35 +256,34 @@ Measured figures
 ----------------
 
 The figures below are from the sign-off run on the recovered database of run
-r17 and the own checks on it. Timing is on extracted parasitics with 5% OCV.
+r18 and the own checks on it. Timing is on extracted parasitics with 5% OCV.
 
 =====================================  ==============================================================
 Figure                                 Value
 =====================================  ==============================================================
-Setup slack, ``func``                  +12.1 ps at SS, +138.4 ps at TT, +202.5 ps at FF
-Hold slack, ``func``                   +37.1 ps at SS, +11.3 ps at FF
-Setup slack, ``shift``, SS             +4,792.6 ps
-Hold slack, ``shift``                  +37.1 ps at SS, +11.3 ps at FF
-Insertion delay of ``clk`` at SS       280.7 ps
-Skew of ``clk`` at SS                  69.4 ps
-Mean register arrival at SS            249.4 ps for ``clk``, 273.0 ps for ``cfg_clk``
-Port skew                              25.0 ps
-Clock slew at register pins            at most 45.0 ps
-Static IR drop                         2.02% (14.1 mV) on the worse rail
+Setup slack, ``func``                  +15.1 ps at SS, +131.9 ps at TT, +195.5 ps at FF
+Hold slack, ``func``                   +16.8 ps at SS, +5.1 ps at FF
+Setup slack, ``shift``, SS             +4,747.1 ps
+Hold slack, ``shift``                  +16.8 ps at SS, +5.1 ps at FF
+Insertion delay of ``clk`` at SS       284.7 ps
+Skew of ``clk`` at SS                  74.9 ps
+Mean port register arrival at SS       254.6 ps for ``clk``, 294.7 ps for ``cfg_clk``
+Port skew                              17.0 ps
+Clock slew at register pins            at most 45.2 ps
+Static IR drop                         2.01% (14.1 mV) on the worse rail
 Power at TT, testbench workload        62.88 mW, of which 0.92 mW leakage
-Placed cells, utilization              60,358 cells (531 spares), 47.9%
-Vt mix                                 RVT 95.4%, LVT 4.2%, SLVT 0.4%
-Scan chains                            16 of 694 to 695 flops, one lockup latch
+Placed cells, utilization              60,010 cells (522 spares), 47.7%
+Vt mix                                 RVT 95.9%, LVT 3.8%, SLVT 0.3%
+Scan chains                            16 of 695 to 696 flops, one lockup latch
 DRC windows checked                    72 of 357
 =====================================  ==============================================================
 
 What was not checked
 --------------------
 
-* The hold margins at FF are thin: +11.3 ps at worst, from the sequencer
-  into a window bank's write data, and +35.8 ps on the AXI read-data inputs
-  into the loader's read buffer, whose setup at SS is +36.8 ps. Flat timing
-  with your tree decides them.
+* The hold margins at FF are thin: +5.1 ps at worst, from the scan input
+  ``scan_in[8]`` into the first flop of its chain. Flat timing with your
+  tree decides them.
 * IR drop, power and timing through the SRAMs are estimates (`SRAM models`_).
 * The DRC deck runs on part of the die's windows, as the sign-off command
   chooses. ASAP7 has no antenna rules.

@@ -962,8 +962,9 @@ the tile's own cells, and the tile gets none if that point is kept out too.
 A tile without cells gets no group. The sites depend only on the placed
 cells, so the same placement always gives the same groups.
 
-On the global placement of this release's netlist the script gave the
-figures below. The displacement is that of the spares from global placement
+On the global placement of release 1.2's netlist the script gave the
+figures below. On release 1.3's it made 58 groups, on 38 control and 20
+datapath tiles, of 522 cells and 65.96 um2. The displacement is that of the spares from global placement
 to the end of the placement stage, after resizing and detailed placement,
 and the leakage is from ``report_power`` with the TT libraries.
 

@@ -346,6 +346,25 @@ the fix.
      - 0
      - 0
      - 15,292
+   * - r18 global route
+     - c1cb8b3
+     - global route: column load in pieces
+     - +6.8
+     - 0
+     - +12.1
+     - 0
+     -
+     - 15,240
+   * - r18 ECO
+     - c1cb8b3, 3388f2e
+     - release 1.3: the column load in pieces, from a clean checkout in one
+       ``make signoff``; SIGNOFF PASS on both databases with ``--release``
+     - +35
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 15,240
 
 Records:
 
@@ -382,3 +401,5 @@ Records:
 * `r17_release.rst`: release 1.2, fixed pins, spare cells and revision
   ties, the clock gate delay, the timing ECO's restart, and the rehearsal
   of the metal-only stage.
+* `r18_release.rst`: release 1.3, the column load in pieces that mends the
+  16-column throughput on tall tiles, and the full-range workload.
