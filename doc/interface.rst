@@ -449,18 +449,19 @@ Register write against commands
   being searched, and one search never mixes two values of a register.
 
 Back-to-back commands on one tile
-  They share the tile's edge samples, which are loaded once. A window that
-  needs left or right padding and is filled before the tile's left and right
-  columns are complete also reads the column words that it uses before its
-  rows, as the first window does. Each command reads its own window, even
-  where windows overlap.
+  They share the tile's edge samples. A window that needs left or right
+  padding and is filled before the tile's left and right columns are complete
+  also reads the column words that it uses before its rows, as the first
+  window does. Each command reads its own window, even where windows overlap.
 
 Tile change
   A command whose tile differs from the previous command's, the first command
   after a core reset, and the first command after a geometry write all load
-  the tile edges again, the words that their window uses before its rows and
-  the rest after them. Searches of the previous tile continue meanwhile, and
-  results keep command order.
+  the tile edges again, the words that their window uses before its rows,
+  then the top and bottom rows, then the left and right columns in pieces of
+  64 rows while no window waits to be filled. A piece that has not started
+  when the loader takes the next tile change is never read. Searches of the
+  previous tile continue meanwhile, and results keep command order.
 
 Result back-pressure
   While ``res_ready`` is low, at most two results wait (the one on
