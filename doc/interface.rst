@@ -476,7 +476,8 @@ Empty and clipped ranges
   progress number fewer than two, as for a search (see Result back-pressure).
   It releases its block slot as it retires. If it is a tile change, it loads
   the tile edges, unless another tile change follows before the loader reaches
-  it. No result depends on that load.
+  it. Its own result does not wait for that load, but the commands that follow
+  it up to the next tile change pad from the edges that it loads.
 
 Reads and 4 KB pages
   A row that would cross a 4 KB boundary is read as two bursts.

@@ -874,6 +874,18 @@ module munia_me_tb;
     edge_command(geometry, 8, 2, 2, 0, 40);
     edge_command(geometry, 8, 1, 0, 5, -6);
     wait_results("empty command inside a tile");
+
+    // The empty command waits third in the queue and is taken in the cycle that the first search
+    // ends, with the loader idle. The searches of tile 9 that follow are no tile change, so their
+    // padding comes from the edges that the empty command loaded. A flat block matches only tile
+    // 9's border, and a left or right edge of another tile would lose the padded candidates.
+    note("phase 6: an empty tile change taken as the search before it ends, then edge searches of its tile");
+    edge_command(geometry, 5, 1, 1, 0, 0);
+    edge_command(geometry, 6, 2, 1, 0, 0);
+    edge_command(geometry, 9, 0, 1, -48, 0);
+    edge_command(geometry, 9, 0, 1, -47, 0);
+    edge_command(geometry, 9, last_x, 1, 47, 0);
+    wait_results("searches after an empty tile change");
     summary();
   endtask
 
