@@ -106,6 +106,14 @@ Release 1.3 changes these:
   retires, which commands an edge error flags, when `ERRORS` counts a beat,
   the register access time and the first transfer after each reset.
 
+Since release 1.3 (commit d169d57, no RTL or layout change): the `edges`
+run has a sixth phase. An empty tile change waits third in the queue, so
+that the loader takes it in the cycle that the search before it ends, and
+searches of its tile's left and right edges follow with flat blocks that
+match only that tile's border. A loader that loads another entry's tile in
+its place fails it. `make function` at d169d57 passed, with the coverage and
+mutant figures in the targets table unchanged.
+
 Open:
 
 * r18 ran in one piece from a clean checkout of c1cb8b3, but its checkout
